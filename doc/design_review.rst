@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and again
+after the first specification. Every finding below was shown with a concrete
+case and has a fix in the plan or the specification. The last column names the
+bench run (``+test=NAME`` of the testbench) or the flow run that covers it. A
+row whose run does not exist yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Records 3 and 4 mispredict on consecutive cycles. The second update
+       reads three cycles later, but its resolved target was on the port for
+       one cycle only and no record held it.
+     - high
+     - Each record stores the resolved target and the mispredict bit.
+     - ``mispredict``: back-to-back mispredicting resolves, each update checked
+       through the predictions that follow.
+   * - 2
+     - IDs 0 to 15 are allocated, 1 to 15 resolve and are freed, 0 waits. The
+       next request takes ID 0 while it is still live.
+     - high
+     - Records retire in order from the head.
+     - ``backpressure``: the oldest record is held unresolved while younger
+       ones resolve, and ``req_ready`` must fall at 16 live.
+   * - 3
+     - With 15 live and a request every cycle, a ready flop loaded at the 16th
+       accept cannot see it and lets a 17th request in.
+     - high
+     - ``req_ready`` is computed a cycle ahead, counting the request that may
+       be accepted at the current edge.
+     - ``backpressure``: requests every cycle into a full table; the model
+       checks ``req_ready`` in every cycle and that no live ID is reused.
+   * - 4
+     - Index registers between the hash and the macros add a stage, and the
+       prediction leaves at edge 6.
+     - high
+     - No index registers. The macros' address latches are the stage registers.
+     - Every run checks a latency of exactly 5 (``FIGURE latency_cycles``).
+       Placed timing of the input and history registers to the farthest macro
+       address pin is in the placement run record.
+   * - 5
+     - A core-domain register read needs about four ring cycles through a
+       handshake, but the next symbol leaves two cycles later.
+     - medium
+     - Configuration held in the ring domain with a synchronized core copy.
+       Counters copied continuously to ring-domain shadows.
+     - ``ring``: back-to-back ring reads and writes against the model.
+   * - 6
+     - Record 5 is on the wrong path, resolves correct and retires, then an
+       older branch flushes from 5. A squash by liveness was ignored, and
+       record 6 was never resolved.
+     - high
+     - The squash names the oldest allocation to remove, live or retired, and
+       the history is shifted back over all of them.
+     - ``squash_depth``: a retired record is squashed, and squashes with a full
+       table and wrapped IDs.
+   * - 7
+     - The squash is registered at edge s, but a ready flop can only fall at
+       s + 1, so the request at s + 1 used the removed addresses.
+     - high
+     - ``req_ready`` is gated by the squash register from edge s. A request
+       accepted at edge s is younger and removed with the squash.
+     - ``squash_offsets``: requests every cycle across a squash, with the model
+       checking the indices through the predictions.
+   * - 8
+     - The request accepted at s - 5 loads the prediction registers at s, the
+       edge at which the squash is registered, and reaches the port.
+     - medium
+     - Fetch drops by ID a prediction on the port in the cycle of
+       ``squash_valid`` and in the next one. The block kills removed lookups
+       before the output registers from edge s + 1 (see the second review,
+       case 2).
+     - ``squash_offsets``: a squash at each offset from 0 to 5 cycles after an
+       accept.
+   * - 9
+     - Undoing 16 accepts of k bits needs 16k bits that had fallen off the
+       1,024-bit register.
+     - high
+     - The longest history is 1,024 minus 16k bits (960 bits for k = 4).
+     - ``squash_depth``: squash of 1 and of 16 allocations, with the model
+       checking the next lookups.
+   * - 10
+     - ``rst_n`` falls after edge 0, the synchronizer clears the logic at edge
+       3, and the ready flops still show 1 at edges 1 to 3.
+     - high
+     - The reset synchronizers assert at once and clear the ready outputs at
+       once.
+     - ``core_reset`` and ``ring_reset``: each reset alone in mid-traffic, and
+       an access in the first cycle after each reset ends.
+   * - 11
+     - During reset nothing is accepted, so the history's clock gate stays
+       closed and the history keeps its power-up value.
+     - high
+     - Every clock gate's enable includes its domain's synchronized reset.
+       Valid and live bits are not gated.
+     - Gate simulation from random and all-ones starts, and the four-state
+       reset check. Neither exists yet; both come with the first full sign-off
+       run.
+   * - 12
+     - A second resolve of ID 6 with another target lands a cycle after the
+       update of ID 6 started and is read by the engine.
+     - medium
+     - The engine copies every record field when it issues, and a resolve of
+       a resolved record is ignored.
+     - ``repeat_resolve``: a repeated resolve at each cycle from t - 1 to
+       t + 2 around the update's read.
+   * - 13
+     - A column of four 42 um macros is 168 um, taller than the 159 um core
+       that 13 tables give.
+     - medium
+     - 13 and 14 tables use a fifth column, and the floorplan script places the
+       columns from the table count.
+     - Floorplan and placement at the table count that synthesis selects
+       (placement run record).
+   * - 14
+     - M6 and M8 both run horizontally, so the M8 and M9 mesh had no path to
+       the M5 and M6 grid.
+     - high
+     - Straps on every layer from M5 to M9, each crossing the one below and
+       joined at every crossing.
+     - Power grid stage and ``signoff --early`` on the placed database. The IR
+       check comes with the first full sign-off run.
+   * - 15
+     - An ICG and its buffer put a macro's read registers 50 to 90 ps after its
+       SRAM clock pin.
+     - medium
+     - Read registers and macro clock pins are not gated. Other gates are
+       copied to the taps they serve.
+     - The insertion and skew script over all flops and macro clock pins. It
+       comes with the clock tree, and does not exist yet.
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements after the first
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - IDs 0 to 15 are allocated, 0 has retired, and the request accepted at
+       the squash edge takes ID 0. Squash ID 0 can mean "from the old 0" or
+       "only the new one". Read one way, wrong-path records stay live forever.
+       Read the other, correct-path records are freed.
+     - high
+     - A new input ``squash_next`` removes only the request accepted at the
+       squash edge. Otherwise ``squash_id`` is looked up among the 16
+       allocations before that edge.
+     - ``squash_depth``: ``squash_next`` with an accept at the same edge, and
+       a squash of the oldest of 16 allocations with an accept at the same
+       edge.
+   * - 17
+     - Request A is accepted at edge 0 and B at edge 1. A squash at edge 5
+       names B. A's prediction is loaded at edge 5, and gating ``pred_valid``
+       with the squash register would suppress it. Telling A from B at the
+       port needs an age compare that does not fit the output budget.
+     - high
+     - ``pred_valid`` is not gated by the squash. Fetch drops by ID for one
+       more cycle after ``squash_valid``, and the block kills removed lookups
+       in the earlier stages.
+     - ``squash_offsets``: squashes at each offset, with the model checking
+       every prediction that reaches the port.
+   * - 18
+     - A 16-bit counter read takes two ring symbols. The shadow moves from
+       0x00FF to 0x0100 between them, and software reads 0x01FF.
+     - medium
+     - The addressed register is copied into a holding register when the
+       address symbol arrives, and every data byte is sent from that copy.
+     - ``ring``: counter reads during traffic, each bounded by the model's
+       counts before and after the read.
+   * - 19
+     - A squash back 12 allocations is followed by an older one, 8 more back
+       among the last 16 remaining. The shift-back then reaches bits that had
+       already fallen off.
+     - high
+     - The squash window is counted back from the furthest tail reached, not
+       from the tail left by an earlier squash. An older allocation cannot be
+       named, and the specification states the outcome. A request accepted at
+       the squash edge never reaches the history, so 16k spare bits suffice.
+     - ``squash_depth``: two squashes in a row, the second outside the first
+       one's window.

@@ -1,0 +1,603 @@
+Interface of the itp block
+==========================
+
+The block predicts the target of an indirect branch from its address. Fetch
+sends a request with the branch address and receives a prediction exactly five
+cycles later. The branch unit later resolves each prediction by its record ID,
+which trains the weights and fills the target cache, and can squash predictions
+made on a wrong path. A register ring gives software the configuration and the
+event counters.
+
+This document states what is seen at the ports and in the registers. It is
+complete enough to write a reference model and a testbench from. All times are
+rising edges of ``clk`` unless a ring edge is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1,176 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - clk
+     - A request is offered
+   * - ``req_pc``
+     - in
+     - 46
+     - clk
+     - Branch address (byte address)
+   * - ``req_ready``
+     - out
+     - 1
+     - clk
+     - The block accepts a request at the next edge
+   * - ``pred_valid``
+     - out
+     - 1
+     - clk
+     - A prediction is on the port for one cycle
+   * - ``pred_target``
+     - out
+     - 46
+     - clk
+     - Predicted target, 0 when ``pred_hit`` is low
+   * - ``pred_hit``
+     - out
+     - 1
+     - clk
+     - A target-cache entry matched
+   * - ``pred_low_margin``
+     - out
+     - 1
+     - clk
+     - The best and the runner-up score are close
+   * - ``pred_id``
+     - out
+     - 4
+     - clk
+     - Record ID of the prediction
+   * - ``rslv_valid``
+     - in
+     - 1
+     - clk
+     - A resolve is offered
+   * - ``rslv_id``
+     - in
+     - 4
+     - clk
+     - Record ID being resolved
+   * - ``rslv_target``
+     - in
+     - 46
+     - clk
+     - Actual target of the branch
+   * - ``rslv_mispredict``
+     - in
+     - 1
+     - clk
+     - The prediction was wrong
+   * - ``rslv_ready``
+     - out
+     - 1
+     - clk
+     - High whenever the core domain is out of reset
+   * - ``squash_valid``
+     - in
+     - 1
+     - clk
+     - A squash is presented for one cycle
+   * - ``squash_id``
+     - in
+     - 4
+     - clk
+     - Oldest allocation to remove
+   * - ``squash_next``
+     - in
+     - 1
+     - clk
+     - Remove only the request accepted at the squash edge
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring domain reset, active low
+   * - ``ring_in``
+     - in
+     - 8
+     - ring_clk
+     - Ring symbol from the previous hop
+   * - ``ring_out``
+     - out
+     - 8
+     - ring_clk
+     - Ring symbol to the next hop
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, low in mission mode
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - Scan chain inputs (chains 0 to 7 on ``clk``, 8 on ``ring_clk``)
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - Scan chain outputs
+
+Every input is registered at the block edge, except the resets and the scan
+ports. Every output comes from a flop through at most one gate.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Weight tables ``NUM_TABLES``
+     - 12 (the block accepts 10 to 14)
+   * - Weight table
+     - 256 rows, eight signed 8-bit weights a row, one for each way
+   * - Target cache
+     - 128 sets, 8 ways
+   * - Record table
+     - 16 records, IDs 0 to 15
+   * - Path history
+     - 1,024 bits, ``k`` = 4 bits for each accepted request
+   * - Score
+     - 12-bit two's complement sum of ``NUM_TABLES`` weights
+   * - Latency
+     - exactly 5 cycles from accept to the prediction on the port
+
+Lookup
+------
+
+A request is accepted at edge ``a`` when ``req_valid`` and ``req_ready`` are
+both high in the cycle before it. It is allocated the record at the tail of the
+record table, and its prediction is on the port in the cycle after edge
+``a + 5`` with ``pred_id`` equal to that record's ID, unless a squash removes
+it first (see Squash). The block never reorders predictions.
+
+Fields of the address
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Definition
+   * - set
+     - ``req_pc[8:2]``
+   * - tag
+     - ``req_pc[20:9]``
+   * - base index
+     - ``req_pc[9:2] ^ req_pc[17:10]``
+   * - path bits
+     - ``req_pc[5:2] ^ req_pc[9:6]`` (4 bits)
+
+History and index hash
+~~~~~~~~~~~~~~~~~~~~~~
+
+The path history ``h[1023:0]`` holds the path bits of the accepted requests,
+the youngest in ``h[3:0]``. A request sees the history of every older request
+that was accepted and not removed, and never its own path bits. After the
+request has read the history, its path bits are shifted in::
+
+    h = {h[1019:0], path_bits}
+
+Table 0 is indexed by the base index alone. Table ``t`` (1 to
+``NUM_TABLES`` - 1) uses a history length ``L[t]`` and the index::
+
+    index[t] = base_index ^ fold(h, L[t])
+    fold(h, L) = XOR over j of h[8j+7:8j], with bits at and above L taken as 0
+
+The lengths grow geometrically from 4 bits to the longest length of 960 bits,
+which is 1,024 minus 16k. The 64 bits above the longest length let a squash
+shift back the path bits of up to 16 allocations exactly.
+
+.. list-table:: History lengths ``L[1]`` to ``L[NUM_TABLES-1]`` in bits
+   :header-rows: 1
+
+   * - ``NUM_TABLES``
+     - Lengths
+   * - 10
+     - 4, 8, 16, 32, 60, 124, 244, 484, 960
+   * - 11
+     - 4, 8, 12, 24, 44, 84, 156, 284, 524, 960
+   * - 12
+     - 4, 8, 12, 20, 36, 60, 108, 184, 320, 556, 960
+   * - 13
+     - 4, 8, 12, 16, 28, 48, 80, 132, 216, 356, 584, 960
+   * - 14
+     - 4, 8, 12, 16, 24, 40, 60, 96, 156, 244, 384, 608, 960
+
+Each length is ``4 * round(240 ** (i / (NUM_TABLES - 2)))`` for
+``i = 0 .. NUM_TABLES - 2``, raised where needed to 4 more than the one before.
+
+Tables and scores
+~~~~~~~~~~~~~~~~~
+
+A target-cache entry is one 64-bit row of the way's memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 12:1
+     - tag
+   * - 58:13
+     - target
+   * - 59
+     - recent (replacement)
+   * - 63:60
+     - 0
+
+A weight row holds the weight of way ``w`` in bits ``8w+7:8w``.
+
+The lookup reads, at edge ``a + 1``, the row ``index[t]`` of every weight table
+and the set's entry in every way. Way ``w`` is a candidate when its entry is
+valid and its tag equals the request's tag. Its score is the sum of its
+``NUM_TABLES`` weights. Among the candidates:
+
+- the best way has the highest score, and the lower way number wins a tie;
+- the runner-up is the best of the other candidates, by the same rule, and
+  exists only when two or more ways are candidates;
+- the margin is the best score minus the runner-up's score.
+
+.. list-table:: Prediction
+   :header-rows: 1
+
+   * - Output
+     - Value
+   * - ``pred_hit``
+     - some way is a candidate, and prediction is enabled
+   * - ``pred_target``
+     - the best way's target when ``pred_hit`` is high, else 0
+   * - ``pred_low_margin``
+     - ``pred_hit``, a runner-up exists, and margin < threshold
+   * - ``pred_id``
+     - the request's record ID
+
+Prediction enable and the threshold are the core copies of the configuration
+(see Registers). With prediction disabled, the record still keeps the real hit,
+ways and low-margin flag, so training goes on.
+
+Records
+-------
+
+Records are allocated in order at accept, with IDs taken from a counter that
+starts at 0 after a core reset and wraps at 16. The live records always run
+from the head to the tail. A record holds the table indices, the set and tag,
+the best and runner-up ways, the hit and low-margin flags, and after its resolve
+the resolved target and the mispredict bit.
+
+The request table is full when 16 records are live. ``req_ready`` is computed
+a cycle ahead, so it is low before a 17th record could be allocated.
+
+Resolve
+-------
+
+A resolve is accepted at edge ``e`` when ``rslv_valid`` and ``rslv_ready`` are
+high in the cycle before it. ``rslv_ready`` is high whenever the core domain is
+out of reset. The resolve is applied at edge ``e + 1`` when its record:
+
+- is live after any squash registered at edge ``e`` (squash first),
+- is not resolved yet,
+- and had its prediction on the port in a cycle that ended at or before
+  edge ``e`` (the prediction was loaded at edge ``e - 1`` or earlier).
+
+Otherwise the resolve is accepted and ignored. Applying it stores the resolved
+target and the mispredict bit and marks the record resolved. A second resolve of
+the same record, however close to the first, changes nothing.
+
+Retirement and update
+---------------------
+
+A record needs an update when its mispredict bit or its low-margin flag is set
+and training is enabled in the core copy of the configuration. At every edge
+``u``, judged on the state in the cycle before it:
+
+- if the head record is resolved and needs no update, it retires at ``u``;
+- if it is resolved and needs an update, the update is issued at ``u`` and the
+  record retires at ``u``, provided no update was issued at ``u - 1`` or
+  ``u - 2``;
+- nothing retires and no update is issued at ``u`` when a squash was registered
+  at ``u - 1``, or while the clearing sweep runs.
+
+The update copies every field of the record at issue, so nothing that happens
+later changes what it writes. An issued update always completes. It reads the
+set's entry in every way and the record's row of every weight table at edge
+``u + 2`` and writes all of them at edge ``u + 4``. Lookups accepted at
+``u + 1`` and ``u + 3`` are refused by ``req_ready``. A lookup accepted at
+``u + 2`` reads at ``u + 3`` and sees the contents from before the update. The
+next update reads at ``u + 5`` at the earliest, after this one has written.
+
+Training rule
+~~~~~~~~~~~~~
+
+From the data read at ``u + 2`` and the record's copy:
+
+1. The correct way ``c`` is the lowest way whose entry is valid, holds the
+   record's tag, and holds a target equal to the resolved target.
+2. If there is no correct way, a victim ``v`` is chosen: the lowest invalid
+   way, else the lowest way whose recent bit is clear, else way 0. Its entry
+   is written as valid, with the record's tag and the resolved target. This is
+   an allocation.
+3. The trained way is ``c``, or ``v`` on an allocation.
+4. The demoted way is the record's best way if the record had a hit and that
+   way is not the trained way, else the record's runner-up if it exists and is
+   not the trained way, else none.
+5. In each weight row, the trained way's weight is incremented with saturation
+   at +127, or set to +1 on an allocation, and the demoted way's weight is
+   decremented with saturation at -128. Other weights are written back
+   unchanged.
+6. Recent bits: the trained way's bit is set. If that leaves all eight set,
+   every other way's bit is cleared.
+
+Squash
+------
+
+A squash is sampled at edge ``s`` when ``squash_valid`` is high in the cycle
+before it, and registered at the east edge. It removes a range of allocations
+from the youngest back to a named one, together with any request accepted at
+edge ``s`` itself, which always counts as younger.
+
+Allocations are counted in order since the core reset. Let ``T`` be the number
+of allocations before edge ``s`` that have not been removed (the tail), and
+``F`` the furthest tail reached so far. ``F`` is never smaller than ``T``, and
+exceeds it only after a squash, until new requests take the tail past it again.
+A request accepted at edge ``s`` and removed by that squash never advances
+``F``.
+
+- With ``squash_next`` high, ``squash_id`` is ignored and only a request
+  accepted at edge ``s`` is removed.
+- Otherwise ``squash_id`` names one of the 16 allocations ``F - 16`` to
+  ``F - 1``, the one whose ID it equals. If fewer than that many allocations
+  were made since reset and the named one does not exist, the whole squash is
+  ignored, including for a request accepted at edge ``s``.
+- When the named allocation ``p`` is older than the tail (``p < T``),
+  allocations ``p`` to ``T - 1`` are removed as well, live or retired. When it
+  was already removed (``p >= T``), only a request accepted at edge ``s`` is
+  removed.
+
+Removing an allocation means:
+
+- a live record is freed, and its pending update is dropped (an issued update
+  completes);
+- a lookup in flight for it is killed, so it writes no record and its
+  prediction is not loaded into the output registers at edge ``s + 1`` or
+  later;
+- its path bits are shifted back out of the history, one allocation a cycle
+  from edge ``s + 1``, so that the history returns exactly to its state before
+  ``p`` was accepted. The shift-back counts allocations ``p`` to ``T - 1``
+  only, because a request accepted at edge ``s`` never reached the history.
+  Bits shifted in at the top are 0, and lie above the longest length;
+- the tail returns to ``p`` and the next request takes ID ``p mod 16``. If
+  ``p`` is older than the head, the table is left empty with head and tail at
+  ``p``.
+
+A prediction loaded at edge ``s`` or earlier is not recalled. Such a prediction
+is on the port in the cycle in which ``squash_valid`` is high or in the next
+one, and fetch must drop it by its ID when it belongs to a removed allocation.
+From edge ``s + 1`` on, no prediction of a removed allocation reaches the port.
+
+A squash that names an allocation older than ``F - 16`` cannot be expressed.
+The branch unit sends ``F - 16`` instead, and the history then keeps the path
+bits of the older wrong-path requests, which costs accuracy and nothing else.
+
+A squash and a resolve at the same edge are taken squash first. Squashes at
+consecutive edges are taken in order, each against the tail that the one
+before left.
+
+Request ready
+-------------
+
+``req_ready`` in the cycle after edge ``c`` is high exactly when all of these
+hold:
+
+- the core domain is out of reset, the clearing sweep has ended and a
+  configuration transfer has arrived since the reset;
+- no squash was registered at ``c``;
+- no history shift-back remains after edge ``c`` (a squash at ``s`` that
+  undoes ``n`` allocations keeps ``req_ready`` low through edge
+  ``s + n - 1``);
+- no update was issued at ``c`` or at ``c - 2``;
+- at most 15 records are live after edge ``c``.
+
+Reset
+-----
+
+Each reset is asynchronous, active low, and acts on its own domain alone. It is
+synchronized in its domain by two flops that assert at once and release on the
+second clock edge after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core domain (``rst_n``)
+     - Ring domain (``ring_rst_n``)
+   * - Pin falls
+     - ``req_ready`` and ``rslv_ready`` fall at once. ``pred_valid`` is low
+       from the next ``clk`` edge. Records, pipeline, history, counters and
+       the configuration copy are cleared.
+     - ``ring_out`` is ``0x00`` from the next ``ring_clk`` edge. Configuration
+       registers return to their reset values.
+   * - In reset
+     - No request or resolve is accepted. Squashes are ignored. The ring
+       domain answers from its own registers, and STATUS shows the core in
+       reset.
+     - Symbols on ``ring_in`` are dropped. The core keeps running with its
+       copy of the configuration.
+   * - Pin rises
+     - ``rslv_ready`` rises at the second ``clk`` edge. The clearing sweep
+       writes every row of every memory (weights 0, entries invalid), then
+       ``req_ready`` rises once a configuration transfer has also arrived,
+       within 300 cycles.
+     - Symbols are taken from the third ``ring_clk`` edge on.
+
+A transfer on a port in the cycle in which its reset pin falls may be lost.
+Counter shadows in the ring domain keep their values while the core is in
+reset and are refreshed once it runs again.
+
+Register ring
+-------------
+
+``ring_in`` and ``ring_out`` carry one 8-bit symbol each ``ring_clk`` cycle.
+The block is one hop: every symbol leaves on ``ring_out`` one ring cycle after
+it arrives, changed only as described here. The idle symbol is ``0x00``.
+
+A frame is six symbols: a header, a register address and four data bytes,
+least significant first.
+
+.. list-table:: Header symbol
+   :header-rows: 1
+
+   * - Bit
+     - Field
+   * - 7
+     - start, 1 in a header
+   * - 6
+     - write
+   * - 5
+     - done, set by the hop that served the frame
+   * - 4:0
+     - hop count
+
+A symbol with bit 7 set starts a frame only when no frame is in progress. A
+hop that sees a header with ``done`` clear:
+
+- with a hop count of 0, serves the frame and passes it on with ``done`` set;
+- otherwise passes it on with the hop count decremented.
+
+A header with ``done`` set passes unchanged. A served read leaves with its four
+data bytes replaced by the register's value. The value is copied into a holding
+register at the ring edge that takes the address symbol, so all four bytes come
+from one copy. A served write passes unchanged and writes the register at the
+ring edge that takes the last data byte. Writes to read-only or unknown
+addresses are ignored, and reads of unknown addresses return 0.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CONTROL
+     - RW
+     - 0x3
+     - bit 0 prediction enable, bit 1 training enable
+   * - 0x01
+     - THRESHOLD
+     - RW
+     - 0x20
+     - bits 7:0 low-margin threshold
+   * - 0x02
+     - STATUS
+     - RO
+     -
+     - bit 0 core domain in reset, bit 1 configuration transfer pending
+   * - 0x10
+     - LOOKUPS
+     - RO
+     - 0
+     - predictions on the port (cycles with ``pred_valid``)
+   * - 0x11
+     - HITS
+     - RO
+     - 0
+     - predictions with ``pred_hit``
+   * - 0x12
+     - LOW_MARGINS
+     - RO
+     - 0
+     - predictions with ``pred_low_margin``
+   * - 0x13
+     - MISPREDICTS
+     - RO
+     - 0
+     - applied resolves with the mispredict bit
+   * - 0x14
+     - UPDATES
+     - RO
+     - 0
+     - updates issued
+   * - 0x15
+     - ALLOCATIONS
+     - RO
+     - 0
+     - updates that allocated a target entry
+   * - 0x16
+     - SQUASHES
+     - RO
+     - 0
+     - squashes sampled while the core domain is out of reset
+
+Register bits not listed read 0. The counters are 32 bits wide, wrap, and are
+cleared by a core reset.
+
+Configuration and counters cross between the domains by request and
+acknowledge handshakes with two-flop synchronizers and held data. Both run
+continuously while both domains are out of reset, and pause while the ring
+domain sees the core domain in reset. A write to CONTROL or THRESHOLD reaches the core copy within 16
+ring cycles. A counter read returns a value that the counter held at most 16
+ring cycles before the read's address symbol arrived, never a mixture of two
+values. The core copy of the configuration is cleared to the reset values by a
+core reset and loaded again before ``req_ready`` first rises. A ring reset alone
+returns the ring registers to their reset values, and the next transfer carries
+those to the core. After a ring reset the counters read 0 until the first
+counter transfer arrives, within 10 ring cycles while the core domain runs.
+
+STATUS bit 1 is set by a write to CONTROL or THRESHOLD, by a ring reset and
+while the ring domain sees the core domain in reset. It clears once a copy
+loaded after the last of these has been acknowledged by the core domain. A
+STATUS read right behind a write shows 1. Both STATUS bits may read either way
+for 3 ring cycles after the core reset changes, because they pass through a
+synchronizer.
+
+After a ring reset, or while no frame is in progress, a hop takes the next
+symbol with bit 7 set as a header. A write takes its value from data byte 0
+alone, and addresses are decoded on all 8 bits. A served header keeps its hop
+count of 0 and only sets ``done``.
+
+Scan
+----
+
+``scan_en`` is low in mission mode. While it is high the memories are neither
+read nor written, and every clock gate is open. The scan chains are stitched in
+the layout, so the RTL ties ``scan_out`` low.

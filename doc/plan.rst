@@ -1,0 +1,283 @@
+Tangara-ITP block plan
+======================
+
+``itp`` is the indirect branch target predictor of one server core. Fetch sends
+it a branch address, and five cycles later it returns a target chosen by a
+perceptron over ``NUM_TABLES`` weight tables and an 8-way target cache. The
+branch unit resolves each prediction, and mispredicted or low-margin ones train
+the tables. The chip carries 96 copies. The block is built in ASAP7 at 850 MHz
+as one flat level of about 48,000 standard cells and 20 SRAM macros.
+
+What is seen at the ports and registers is specified in the interface
+document. This plan covers the structure, the clocking and the floorplan.
+
+Why one level
+-------------
+
+The only repeated structure is an SRAM with its read registers. A partition
+boundary there would cut the adder trees, which are the widest fan-in of the
+block, so we build ``itp`` flat. Every level named in the flow and in sign-off
+is the one level ``itp``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Place
+   * - Request stage, ready flop
+     - ``itp_request_stage``
+     - south centre
+   * - Lookup pipeline control
+     - ``itp_lookup_pipeline``
+     - centre
+   * - Path history and index hash
+     - ``itp_history``
+     - south centre
+   * - Macro port mux
+     - ``itp_port_mux``
+     - south centre
+   * - Weight tables, target ways
+     - ``itp_sram_weight``, ``itp_sram_target``
+     - macro columns
+   * - Read registers, tag compare
+     - ``itp_read_stage``
+     - beside each macro
+   * - Adder trees
+     - ``itp_score``
+     - channels, then centre
+   * - Pick with runner-up
+     - ``itp_pick``
+     - centre
+   * - Target mux, prediction registers
+     - ``itp_output_stage``
+     - centre to south
+   * - Record table
+     - ``itp_record_table``
+     - centre
+   * - Squash control
+     - ``itp_squash``
+     - east of centre
+   * - Update engine, training datapath
+     - ``itp_update_engine``, ``itp_train``
+     - centre and channels
+   * - Clearing sweep
+     - ``itp_sweep``
+     - centre
+   * - Counters and configuration copy
+     - ``itp_core_registers``
+     - north centre
+   * - Ring hop and ring registers
+     - ``itp_ring``
+     - north centre
+   * - Reset synchronizers, level synchronizers, clock gates
+     - ``itp_reset_sync``, ``itp_sync2``, ``itp_clock_gate``
+     - with their logic
+
+Pipeline
+--------
+
+A request is accepted at edge 0 and its prediction is loaded into the output
+registers at edge 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ends at edge
+     - Work
+   * - A accept
+     - 0
+     - Request into the south input registers, record allocated
+   * - I index
+     - 1
+     - Hashes from the input and history registers, port mux, address to every
+       macro, sampled by the macros. The request's path bits enter the history.
+   * - R read
+     - 2
+     - SRAM access, read registers beside each macro, tag compare
+   * - S sum
+     - 3
+     - Weights summed per way (three-table partial sums in the side channels,
+       final add in the centre)
+   * - P pick
+     - 4
+     - Best tag-matching way, runner-up, low margin
+   * - O out
+     - 5
+     - 46-bit 8:1 target mux, prediction registers at the south edge
+
+There are no index registers. The macros' own address latches are the stage
+registers at edge 1, so the position of a bank never changes the latency. The R
+stage holds only the SRAM access, the wire to the read registers and the 12-bit
+tag compare. The targets of all eight ways are carried through S and P in
+registers, because the pick is known only at edge 4.
+
+An update owns the macro ports for two slots. It reads at edge u + 2, computes
+the new weights and entries from the read registers, and writes at u + 4. The
+slot between them serves a lookup.
+
+Squash and history
+------------------
+
+The history register shifts in 4 path bits for each accepted request, one cycle
+after the accept, so a request accepted at the squash edge never reaches it. A
+squash shifts the history back one allocation a cycle. The longest history is
+960 bits, which leaves the 64 bits of the last 16 allocations in the register.
+The squash window is counted from the furthest tail reached, so two squashes in
+a row never shift back more than those 16 allocations.
+
+The history fold for each table is an XOR tree over up to 960 bits into 8. It
+lies between the history register and the macro address pins, inside the
+620 ps budget of the I stage.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Sinks
+   * - ``clk``
+     - 1,176 ps
+     - 10 ns
+     - every core flop, 20 macro clock pins, clock gates
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - ring hop, ring registers, counter shadows
+
+- Each reset is synchronized by two DFFASRHQNx1 flops in its own domain. They
+  assert at once and release on the second clock edge. The synchronized reset
+  clears the ready outputs at once and acts as a synchronous reset everywhere
+  else, so every other flop can be a scan flop (SDFH has no asynchronous
+  reset). These four flops are the only flops outside the scan chains.
+- Configuration and counters cross between the domains by four-phase
+  handshakes with two-flop synchronizers and held data. Each crossing has a
+  bounded delay in the constraints.
+- Clock gates are ICG cells behind ``itp_clock_gate``, with the test enable on
+  ``scan_en``. The history, the record payloads, the update engine's copy, the
+  counters and the configuration are gated, and every gate's enable includes
+  its domain's synchronized reset. Valid and live bits, the read registers and
+  the macro clock pins are not gated, so the sinks at each macro arrive
+  together.
+- Scan has 8 chains on ``clk`` and one on ``ring_clk``, with no chain mixing
+  clocks. No chain ends on a synchronizer's first stage. The macros' chip
+  enables are forced low while ``scan_en`` is high.
+
+The clock tree starts at the pin in the middle of the south edge. A trunk runs
+to the die centre, and an H-tree covers the columns. SRAM clock pins hang on the
+register tree. Clock gates are copied to the taps they serve. We aim at 300 ps
+of insertion at SS against the 350 ps cap, and at 60 ps of skew against 80 ps,
+over every flop and every macro clock pin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+   * - Target cache ways
+     - fakeram7_128x64
+     - 8
+     - 16.72 x 21.6
+   * - Weight tables
+     - fakeram_256x64
+     - ``NUM_TABLES``
+     - 16.72 x 42.0
+
+Each macro is single ported, without a write mask, and sits behind a wrapper
+with our own behavioural model (the kit ships none for fakeram7_128x64, and its
+fakeram_256x64 model ORs a write into the old row). After each core reset the
+block clears every row in a sweep of 256 cycles.
+
+Floorplan
+---------
+
+The macro area is 8 x 361 plus 12 x 702 um2, which is 11,316 um2. With the
+standard-cell area of the first synthesis and a starting utilization of 50%,
+the core is a 3:2 rectangle of about 231 by 154 um. Every macro has its pins
+on one vertical edge on M4, so each column is placed R0 (pins west) or MY (pins
+east) to face a logic channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from west (um)
+     - Content
+   * - 0 to 17
+     - Weight column WA, three tables, MY
+   * - 17 to 44
+     - West channel: read registers, partial sums and update logic of WA and WB
+   * - 44 to 61
+     - Weight column WB, three tables, R0
+   * - 64 to 81
+     - Target column TA, ways 0 to 3, MY
+   * - 81 to 149
+     - Centre channel: history and index logic (south), final adders, pick,
+       target mux, records, update control, ring (north)
+   * - 149 to 166
+     - Target column TB, ways 4 to 7, R0
+   * - 169 to 186
+     - Weight column EB, three tables, MY
+   * - 186 to 214
+     - East channel, as the west one
+   * - 214 to 231
+     - Weight column EA, three tables, R0
+
+- Weight columns are 126 um tall and stand against the north edge. A band of
+  about 20 um stays free along the south edge for east to west traffic. The
+  resolve and squash pins sit on the east edge within that band.
+- The target columns stand at the south end of the centre, beside the pick
+  logic and the prediction pins.
+- Facing macros are placed back to back, 3 um apart. Each pin edge keeps room
+  for about five hold buffers per input.
+- With 13 or 14 tables a fifth weight column, three macros tall, is added, and
+  the floorplan script places the columns from the table count.
+- Signals use M1 to M7. The grid has M1 and M2 rails and straps on M5 to M9,
+  each layer crossing the one below and joined at every crossing. M7 straps are
+  coarse to leave M7 to signals. The M9 straps are the block's supply pins.
+  Each macro is strapped on M5 across its M4 supply pins.
+
+Budgets
+-------
+
+Estimates at SS, 0.63 V, 100 C, for 1,176 ps with 35 ps of uncertainty,
+before 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate (ps)
+   * - Request port (470) to the south input registers
+     - 590
+   * - Input and history registers through hash and port mux to the farthest
+       macro address pin (about 270 um)
+     - 620
+   * - SRAM clock to the read registers (access 218 plus 10% typical-only
+       derate)
+     - 440
+   * - Read registers to score registers
+     - 690
+   * - Scores to pick registers
+     - 710
+   * - Update: read registers, compare, broadcast, saturating step, write data
+     - 800
+   * - Resolve port (645) to the east input registers
+     - 770
+   * - Prediction registers to port (530 budget)
+     - 110
+
+``NUM_TABLES`` is set within 10 to 14 from the cell count of the first
+synthesis, to come nearest 48,000 cells.

@@ -1,0 +1,3 @@
+# Reads a pin order in which rslv_ready has moved to the north edge, while the
+# placed database keeps it on the east. check_floorplan must report pin_sides.
+set pin_order_file tests/cases/floorplan_wrong_side.pin_order

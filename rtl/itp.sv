@@ -2,7 +2,7 @@
 module itp
   import itp_pkg::*;
 #(
-  parameter int NUM_TABLES = 12
+  parameter int NUM_TABLES = 14
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -121,6 +121,9 @@ module itp
   logic [NUM_TABLES-1:0][ROW_WIDTH-1:0]   weight_q;
   logic [WAYS-1:0][59:0]                  entry_q;
   logic [WAYS-1:0]                        candidate_q;
+  logic                                   allocate_q;
+  logic [WAYS-1:0]                        trained_q;
+  logic [WAYS-1:0]                        demoted_q;
   logic [WAYS-1:0][11:0]                  score_q;
   logic [WAYS-1:0]                        candidate_s_q;
   logic [WAYS-1:0][TARGET_WIDTH-1:0]      target_s_q;
@@ -440,17 +443,30 @@ module itp
   );
 
   // TRAINING
-  itp_train #(
-    .NUM_TABLES (NUM_TABLES)
-  ) u_train (
-    .weight_q        (weight_q),
-    .entry_q         (entry_q),
+  itp_train_select u_train_select (
+    .clk             (clk),
+    .target_rdata    (target_rdata),
     .tag             (update_tag),
     .resolved_target (update_target),
     .hit             (update_hit),
     .best_way        (update_best_way),
     .has_runner      (update_has_runner),
     .runner_way      (update_runner_way),
+    .allocate_q      (allocate_q),
+    .trained_q       (trained_q),
+    .demoted_q       (demoted_q)
+  );
+
+  itp_train #(
+    .NUM_TABLES (NUM_TABLES)
+  ) u_train (
+    .weight_q        (weight_q),
+    .entry_q         (entry_q),
+    .allocate_q      (allocate_q),
+    .trained_q       (trained_q),
+    .demoted_q       (demoted_q),
+    .tag             (update_tag),
+    .resolved_target (update_target),
     .weight_wdata    (weight_update_data),
     .target_wdata    (target_update_data),
     .allocate        (allocate_entry)

@@ -11,9 +11,45 @@ module itp_score #(
   output logic [7:0][45:0]             target_s_q
 );
 
-  // A column holds tables 3c to 3c+2, so its sum is formed beside its macros.
+  // The weights are added in carry-save form, three to two at every level, and
+  // only the last two vectors go through a carry-propagate adder. Written as
+  // plus signs, synthesis merges the sums into one adder with a ripple-carry end
+  // that misses the S-stage budget.
+
+  // A column holds tables 3c to 3c+2, so its first carry-save level is formed
+  // beside its macros.
   localparam int NUM_COLUMNS = (NUM_TABLES + 2) / 3;
-  localparam int NUM_PAIRS = NUM_COLUMNS / 2;
+  localparam int FIRST_COUNT = first_count(NUM_TABLES);
+  localparam int LEVELS = levels_to_two(FIRST_COUNT);
+
+  function automatic int first_count(int tables);
+    int count = 0;
+    for (int column = 0; column < (tables + 2) / 3; column++) begin
+      count += (tables - 3 * column >= 3) ? 2 : tables - 3 * column;
+    end
+    return count;
+  endfunction
+
+  function automatic int next_count(int count);
+    return 2 * (count / 3) + count % 3;
+  endfunction
+
+  function automatic int count_at(int level);
+    int count = FIRST_COUNT;
+    for (int step = 0; step < level; step++) begin
+      count = next_count(count);
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_to_two(int count);
+    int levels = 0;
+    while (count > 2) begin
+      count = next_count(count);
+      levels++;
+    end
+    return levels;
+  endfunction
 
   always_ff @(posedge clk) begin
     candidate_s_q <= candidate_q;
@@ -21,38 +57,60 @@ module itp_score #(
 
   for (genvar way = 0; way < 8; way++) begin : g_way
 
-    // COLUMN SUMS
-    logic [NUM_COLUMNS-1:0][9:0] column_sum;
+    // COLUMN LEVEL
+    logic [LEVELS:0][FIRST_COUNT-1:0][11:0] vector;
 
     for (genvar column = 0; column < NUM_COLUMNS; column++) begin : g_column
-      logic [2:0][9:0] weight;
+      localparam int SIZE = (NUM_TABLES - 3 * column >= 3) ? 3 : NUM_TABLES - 3 * column;
+      localparam int FIRST = 2 * column;
+      logic [SIZE-1:0][11:0] weight;
 
-      for (genvar row = 0; row < 3; row++) begin : g_row
-        if (3 * column + row < NUM_TABLES) begin : g_table
-          assign weight[row] = 10'(signed'(weight_q[3 * column + row][8 * way +: 8]));
-        end else begin : g_absent
-          assign weight[row] = 10'd0;
-        end
+      for (genvar row = 0; row < SIZE; row++) begin : g_row
+        assign weight[row] = 12'(signed'(weight_q[3 * column + row][8 * way +: 8]));
       end
 
-      assign column_sum[column] = weight[0] + weight[1] + weight[2];
+      if (SIZE == 3) begin : g_full
+        assign vector[0][FIRST] = weight[0] ^ weight[1] ^ weight[2];
+        assign vector[0][FIRST + 1] = {(weight[0][10:0] & weight[1][10:0]) | (weight[0][10:0] & weight[2][10:0]) | (weight[1][10:0] & weight[2][10:0]), 1'b0};
+      end else begin : g_short
+        for (genvar row = 0; row < SIZE; row++) begin : g_pass
+          assign vector[0][FIRST + row] = weight[row];
+        end
+      end
     end
 
-    // PAIR SUMS
-    logic [NUM_PAIRS-1:0][10:0] pair_sum;
+    // CARRY-SAVE LEVELS
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int COUNT = count_at(level);
+      localparam int GROUPS = COUNT / 3;
 
-    for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_pair
-      assign pair_sum[pair] = 11'(signed'(column_sum[2 * pair])) + 11'(signed'(column_sum[2 * pair + 1]));
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [11:0] first;
+        logic [11:0] second;
+        logic [11:0] third;
+
+        assign first = vector[level][3 * group];
+        assign second = vector[level][3 * group + 1];
+        assign third = vector[level][3 * group + 2];
+        assign vector[level + 1][2 * group] = first ^ second ^ third;
+        assign vector[level + 1][2 * group + 1] = {(first[10:0] & second[10:0]) | (first[10:0] & third[10:0]) | (second[10:0] & third[10:0]), 1'b0};
+      end
+
+      for (genvar rest = 0; rest < COUNT % 3; rest++) begin : g_rest
+        assign vector[level + 1][2 * GROUPS + rest] = vector[level][3 * GROUPS + rest];
+      end
+    end
+
+    for (genvar level = 0; level <= LEVELS; level++) begin : g_unused
+      for (genvar slot = count_at(level); slot < FIRST_COUNT; slot++) begin : g_slot
+        assign vector[level][slot] = 12'd0;
+      end
     end
 
     // FINAL ADD
     logic [11:0] score;
 
-    if (NUM_COLUMNS == 5) begin : g_five
-      assign score = 12'(signed'(pair_sum[0])) + 12'(signed'(pair_sum[1])) + 12'(signed'(column_sum[4]));
-    end else begin : g_four
-      assign score = 12'(signed'(pair_sum[0])) + 12'(signed'(pair_sum[1]));
-    end
+    assign score = vector[LEVELS][0] + vector[LEVELS][1];
 
     // SCORE REGISTERS
     always_ff @(posedge clk) begin

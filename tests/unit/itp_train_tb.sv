@@ -7,6 +7,11 @@ module itp_train_tb;
   // DEVICE UNDER TEST
   logic [NUM_TABLES-1:0][63:0] weight_q;
   logic [7:0][59:0]            entry_q;
+  logic                        clk = 1'b0;
+  logic [7:0][63:0]            target_rdata;
+  logic                        allocate_q;
+  logic [7:0]                  trained_q;
+  logic [7:0]                  demoted_q;
   logic [11:0]                 tag;
   logic [45:0]                 resolved_target;
   logic                        hit;
@@ -17,15 +22,32 @@ module itp_train_tb;
   logic [7:0][63:0]            target_wdata;
   logic                        allocate;
 
-  itp_train #(.NUM_TABLES(NUM_TABLES)) u_train (
-    .weight_q        (weight_q),
-    .entry_q         (entry_q),
+  for (genvar way = 0; way < 8; way++) begin : g_rdata
+    assign target_rdata[way] = {4'd0, entry_q[way]};
+  end
+
+  itp_train_select u_train_select (
+    .clk             (clk),
+    .target_rdata    (target_rdata),
     .tag             (tag),
     .resolved_target (resolved_target),
     .hit             (hit),
     .best_way        (best_way),
     .has_runner      (has_runner),
     .runner_way      (runner_way),
+    .allocate_q      (allocate_q),
+    .trained_q       (trained_q),
+    .demoted_q       (demoted_q)
+  );
+
+  itp_train #(.NUM_TABLES(NUM_TABLES)) u_train (
+    .weight_q        (weight_q),
+    .entry_q         (entry_q),
+    .allocate_q      (allocate_q),
+    .trained_q       (trained_q),
+    .demoted_q       (demoted_q),
+    .tag             (tag),
+    .resolved_target (resolved_target),
     .weight_wdata    (weight_wdata),
     .target_wdata    (target_wdata),
     .allocate        (allocate)
@@ -177,7 +199,8 @@ module itp_train_tb;
 
     for (int index = 0; index < NUM_CASES; index++) begin
       drive_random();
-      #1;
+      #1 clk = 1'b1;
+      #1 clk = 1'b0;
       reference_train();
 
       if (allocate !== expected_allocate) begin

@@ -19,6 +19,7 @@
     "rtl/itp_score.sv",
     "rtl/itp_pick.sv",
     "rtl/itp_output_stage.sv",
+    "rtl/itp_train_select.sv",
     "rtl/itp_train.sv",
     "rtl/itp_core_registers.sv",
     "rtl/itp_ring.sv",
@@ -26,25 +27,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "itp_tb",
-    "files": ["model/sram/fakeram_256x64.sv", "model/sram/fakeram7_128x64.sv", "model/itp_model.sv", "tb/itp_tb.sv"],
+    "files": [
+      "model/sram/fakeram_256x64.sv",
+      "model/sram/fakeram7_128x64.sv",
+      "model/itp_model.sv",
+      "tb/itp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=mispredict",
+      "+test=squash_offsets",
+      "+test=squash_depth",
+      "+test=repeat_resolve",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/itp_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/itp_func.sdc"]},
-  "goal": {"figure": "bench_lookup_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/itp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

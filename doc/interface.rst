@@ -161,7 +161,7 @@ Sizes
    * - Item
      - Value
    * - Weight tables ``NUM_TABLES``
-     - 12 (the block accepts 10 to 14)
+     - 14 (the block accepts 10 to 14)
    * - Weight table
      - 256 rows, eight signed 8-bit weights a row, one for each way
    * - Target cache

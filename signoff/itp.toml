@@ -27,3 +27,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_req", "u_ring.cnt_req", "u_core_registers.cfg_ack", "u_core_registers.cnt_ack", "rslv_ready_reg"]
+reason = "handshake request and acknowledge levels and the core reset status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_data", "u_core_registers.cnt_data"]
+reason = "held configuration and counter snapshot, loaded under the synchronized request and acknowledge"

@@ -1,0 +1,295 @@
+Verification
+============
+
+We verify the block at its ports with one self-checking testbench, ``itp_tb``
+in ``tb/itp_tb.sv``, against a cycle-level reference model in
+``model/itp_model.sv``. Both were written from the interface specification
+(Interface of the itp block) and from the sections Lookup pipeline and Update,
+squash and reset of the plan, without reading the RTL. Where the two documents differ, the interface specification is
+followed. The bench sees the block only at its ports, overrides no parameter
+and writes no file.
+
+Reference model
+---------------
+
+The model is a class, ``itp_model``, that steps once for every rising edge of
+``clk``. It takes the inputs sampled at the edge and returns the outputs for the
+cycle after it. It holds:
+
+- the weight tables and target cache contents, cleared by a core reset;
+- the path history, kept as the path bits of every allocation since the reset
+  that has not been removed, so a squash restores it exactly by construction;
+- the record table with head, tail and furthest tail counted in allocations,
+  IDs being the allocation number modulo 16;
+- lookups in flight, read at edge ``a + 1`` and loaded at ``a + 5``;
+- issued updates with their copy of the record, read at ``u + 2`` and written
+  at ``u + 4``;
+- the squash register, the pending history shift-backs and the seven counters.
+
+A second class, ``itp_ring_model``, steps on ``ring_clk`` at frame level. It
+forwards every symbol one ring cycle later, serves frames with a hop count of
+0, keeps CONTROL and THRESHOLD, and marks the data bytes of counter and STATUS
+reads for the bench to judge.
+
+The specification leaves two times open, and the bench closes them as follows:
+
+- After a core reset the model holds ``req_ready`` low until the block raises
+  it, then takes the configuration from the ring registers. The rise must come
+  within 300 cycles of ``rst_n`` rising, and every later cycle is exact.
+- The configuration is changed only while the core is idle (no live record, no
+  lookup or update in flight). The model takes the new values 17 ring cycles
+  after the write, one more than the bound of the specification.
+
+Checks
+------
+
+Every output is compared in every cycle in which the specification defines
+it. A single mismatch fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Check
+   * - ``req_ready``, ``rslv_ready``
+     - Equal to the model in every cycle. Low within 20 ps of ``rst_n``
+       falling.
+   * - ``pred_valid``
+     - Equal to the model in every cycle.
+   * - ``pred_target``, ``pred_hit``, ``pred_low_margin``, ``pred_id``
+     - Equal to the model in every cycle with ``pred_valid`` high.
+       ``pred_target`` is 0 in every cycle with ``pred_hit`` low.
+   * - ``ring_out``
+     - Equal to the ring model in every ring cycle, except the data bytes of
+       counter reads and STATUS bits 1 and 0, which are judged below.
+   * - ``scan_out``
+     - 0 in every cycle, since ``scan_en`` is held low.
+
+A counter read must return a value that the model's counter held between 17
+ring cycles before the address symbol was taken and the ring edge that sent the
+first data byte. While the core is in reset, the value held in the 17 ring
+cycles before ``rst_n`` fell is also accepted, since the shadows keep their
+values. After the traffic has stopped for 40 ring cycles, every run reads all
+counters and requires the model's counts exactly.
+
+STATUS bit 0 must be 1 when ``rst_n`` was low over the whole window of the
+read, and 0 when the core had raised ``req_ready`` before the window and was
+not reset during it. Bit 1 must be 1 when a write changed CONTROL or THRESHOLD
+at most 2.5 ring cycles before the address symbol, and 0 when the core ran
+through the window with no write to either register, and no ring reset for 40
+ring cycles before it. Other reads are exact.
+
+The bench also asserts from the ports alone that no request is accepted while
+16 accepted requests are unresolved, and it reports the largest latency from
+accept to prediction (``FIGURE latency_cycles``), which must be 5.
+
+Stimulus
+--------
+
+The bench plays fetch and the branch unit. Branches come from a small program
+of three kinds: one fixed target, a target chosen by the two previous branches
+(so the history tables learn), or a random target. A run may also repeat a loop
+of branches, which repeats the long histories and trains every weight table on
+the same rows. Sets are chosen so that some branches keep a set of their own
+and others crowd eight ways.
+
+The branch unit resolves each prediction once, after a random delay, in order
+or out of order. It reports a mispredict when the prediction missed or named
+another target, and it can flip that bit, hold the oldest record, send resolves
+with random IDs, and squash. A squash names one of the last 16 allocations,
+an allocation already removed, or an unused ID, or uses ``squash_next``. Ring
+traffic runs in the background: reads of every register and unknown address,
+writes to read-only and unknown addresses, writes of CONTROL and THRESHOLD with
+their current values, frames for other hops and frames already served.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and, for the random runs,
+``+seed=N``. ``+period_ns`` sets the core clock. The design review numbers
+refer to the table of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Content
+     - Review case
+   * - ``workload``
+     - 1,500 cycles of training with requests every cycle, then a measured
+       window of 1,200 cycles with requests every cycle from trained
+       fixed-target branches, in which no update, mispredict or low margin
+       may occur. Prints ``FIGURE lookup_rate_pct``, which must be 100.
+     - 4
+   * - ``backpressure``
+     - Requests every cycle while the oldest record is held unresolved, eight
+       times at different head positions so that IDs wrap.
+     - 2, 3
+   * - ``mispredict``
+     - Back-to-back mispredicting resolves into a crowded set, an eight-target
+       branch and random-target branches, first in order and then out of
+       order, then a loop of branches.
+     - 1
+   * - ``squash_offsets``
+     - A squash at every offset 0 to 5 cycles after an accept, four times,
+       with requests every cycle and history-dependent branches, after
+       training on a loop. Threshold 4.
+     - 7, 8, 17
+   * - ``squash_depth``
+     - Squashes of an allocation not made since reset, of 1 allocation, of 16
+       live records (three times), of 16 allocations with and without a request
+       at the squash edge, of a retired record, ``squash_next`` with and
+       without a request, two squashes in a row (the second named from the
+       furthest tail), then a storm of random squashes. Threshold 2.
+     - 6, 9, 16, 19
+   * - ``repeat_resolve``
+     - A resolve of the same record repeated at each edge from ``u - 1`` to
+       ``u + 4`` (``t - 3`` to ``t + 2`` around the update's read at ``t``),
+       with the update then checked through later predictions. Threshold 6.
+     - 12
+   * - ``core_reset``
+     - Core reset in mid-traffic, once for about 100 ring cycles and once for 3
+       cycles. During the long one the ring is read, and THRESHOLD and CONTROL
+       are written (training off), so the copy loaded before ``req_ready``
+       rises must carry the new values. A request and a resolve are offered in
+       the first cycle each is allowed.
+     - 10
+   * - ``ring_reset``
+     - Ring reset in the middle of a served frame with core traffic going on,
+       then a frame whose header is taken at the third ring edge after the
+       pin rises. A second ring reset returns a changed configuration to its
+       reset values.
+     - 10
+   * - ``ring``
+     - Back-to-back frames to every register, unknown addresses, read-only
+       writes, other hops and served frames, counter reads during traffic,
+       then each CONTROL value and thresholds 0 and 255 checked on
+       predictions.
+     - 5, 18
+   * - ``random``
+     - Seeds 1 to 3. Phases of random traffic, configuration changes, core and
+       ring resets, full tables and squash storms, about 4,500 cycles.
+     -
+
+Results
+-------
+
+Every run was built with Verilator 5.046 from the file lists of ``design.json``.
+On the current RTL (14 tables) all twelve runs pass, in about 2.7 s of wall
+time for the whole set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Time (s)
+   * - ``workload`` (rate 100%, latency 5)
+     - 4,100
+     - 0.28
+   * - ``backpressure``
+     - 1,900
+     - 0.07
+   * - ``mispredict``
+     - 3,900
+     - 0.17
+   * - ``squash_offsets``
+     - 3,200
+     - 0.20
+   * - ``squash_depth``
+     - 3,000
+     - 0.13
+   * - ``repeat_resolve``
+     - 3,400
+     - 0.13
+   * - ``core_reset``
+     - 5,300
+     - 0.24
+   * - ``ring_reset``
+     - 4,000
+     - 0.18
+   * - ``ring``
+     - 8,100
+     - 0.37
+   * - ``random`` seeds 1 to 3
+     - 5,600 to 5,700
+     - 0.19 to 0.25
+
+The runs were also applied to the bad-input patches of ``tests/cases``. Every
+RTL patch is caught except three. Two keep the core configuration copy, or the
+ring's request for it, through a core reset. Neither shows at the ports,
+because the copy is reloaded before ``req_ready`` rises. The third lets the
+weight memories be accessed during scan shift, which the bench never enters. We
+also drew two samples of 60 and 70 single changes of operators, conditions and
+constants in a scratch copy of the RTL. Leaving out those that touch only
+assertions or change nothing, 89% and 91% of them were caught. Nearly all
+survivors change only the timing of the configuration and counter handshakes,
+within the bounds of the specification.
+
+Line and branch coverage of the RTL over the twelve runs is 338 of 340 points
+in Verilator, not counting constant functions. The two points left are the
+fallback of the victim choice to way 0, which cannot be reached, because an
+update that sets the eighth recent bit clears the other seven.
+
+Open points and the readings taken
+----------------------------------
+
+The specification leaves these points open. The model follows the reading given,
+and the RTL agrees with each reading that the runs reach.
+
+- A request accepted at the squash edge never enters the history, so it needs
+  no shift-back and is not one of the ``n`` allocations that hold
+  ``req_ready`` low. The Squash section says that every removed allocation is
+  shifted back. This reading follows design review case 19.
+- The window of ``squash_id`` is counted from the furthest tail before the
+  squash edge, so a request accepted at that edge is never named.
+- Whether a request removed at its own squash edge counts towards the furthest
+  tail is not stated. It changes the meaning of the next squash when it names
+  the oldest allocation of the window. The bench never sends such a squash.
+- A squash that is ignored, or that removes nothing, is still registered. It
+  holds ``req_ready`` low for a cycle, blocks retirement at the next edge and
+  counts in SQUASHES.
+- Whether a squash between the release of ``rst_n`` and the first rise of
+  ``req_ready`` counts in SQUASHES is not stated. The bench sends none there.
+- The threshold is compared unsigned, and a margin can exceed 255.
+- A configuration write reaches the core copy within 16 ring cycles, so the
+  bench changes the model's copy 17 ring cycles after the write. Counter reads
+  use the same 16 cycles, plus one cycle of margin.
+- ``pred_hit``, ``pred_low_margin``, ``pred_id`` and ``pred_target`` are not
+  defined while ``pred_valid`` is low, apart from ``pred_target`` being 0
+  whenever ``pred_hit`` is low.
+- STATUS bit 1 is read as "a configuration change has not yet reached the core
+  copy". The specification gives no bound for the transfer after a ring reset,
+  so the bench allows 40 ring cycles there.
+
+Limits
+------
+
+- The bench cannot read ``NUM_TABLES`` from the block, so its own
+  ``NUM_TABLES`` (14, as in the Sizes table) must follow any change of the
+  table count.
+- The history is checked only through the predictions. A wrong index shows
+  only where the rows it selects hold different weights, which is why the
+  history runs train first and use low thresholds.
+- Counter values during traffic are checked against a window, not exactly.
+- The configuration is never changed while lookups or updates are in flight,
+  and the bench does not check the exact cycle at which a new value takes
+  effect.
+- Scan shift is not exercised. ``scan_en`` stays low, and ``scan_out`` is only
+  checked to be 0.
+
+Running the bench
+-----------------
+
+The runs are listed in the bench section of ``design.json`` and are run by
+sign-off with ``signoff run signoff/itp.toml --only design,bench``. By hand,
+the bench builds with the file lists of ``design.json``::
+
+    verilator --binary --timing -j 4 --top-module itp_tb -o itp_tb \
+        <design files> model/itp_model.sv tb/itp_tb.sv
+    obj_dir/itp_tb +test=squash_depth +period_ns=1.176
+
+``+trace_from=N`` prints the driven inputs and the model's record pointers from
+cycle N. ``+model_verbose=N`` prints the model's squashes and update reads (1),
+its lookups (2) and the score of every candidate (3).

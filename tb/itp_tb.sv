@@ -1,0 +1,1539 @@
+`timescale 1ns/1ps
+
+interface itp_tb_if;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
+  logic req_valid = 0;
+  logic [45:0] req_pc = 0;
+  logic req_ready;
+  logic pred_valid;
+  logic [45:0] pred_target;
+  logic pred_hit;
+  logic pred_low_margin;
+  logic [3:0] pred_id;
+  logic rslv_valid = 0;
+  logic [3:0] rslv_id = 0;
+  logic [45:0] rslv_target = 0;
+  logic rslv_mispredict = 0;
+  logic rslv_ready;
+  logic squash_valid = 0;
+  logic [3:0] squash_id = 0;
+  logic squash_next = 0;
+  logic [7:0] ring_in = 0;
+  logic [7:0] ring_out;
+  logic scan_en = 0;
+  logic [8:0] scan_in = 0;
+  logic [8:0] scan_out;
+endinterface
+
+package itp_bench_pkg;
+  import itp_model_pkg::*;
+
+  localparam int NUM_TABLES = 14;
+  localparam realtime RING_PERIOD_NS = 10.0;
+  localparam int SETTLE_RING_CYCLES = 40;
+  localparam int CROSSING_RING_CYCLES = 17;
+  localparam int READY_LIMIT_CYCLES = 300;
+  localparam int BRANCHES = 256;
+  localparam int COUNTERS = 7;
+  localparam realtime NEVER = 1.0e15;
+
+  // COUNTER TRACES
+
+  // The ring sees a counter through a shadow, so a read is judged against the values that the
+  // model's counter held over a window of time.
+  class counter_trace;
+    realtime times[$];
+    int unsigned values[$];
+    realtime held_from[$];
+    realtime held_to[$];
+    int unsigned held_values[$];
+
+    function void record(realtime now, int unsigned value);
+      if (values.size() == 0 || values[$] != value) begin
+        times.push_back(now);
+        values.push_back(value);
+      end
+    endfunction
+
+    function int unsigned latest();
+      return values[$];
+    endfunction
+
+    function void hold_begin(realtime now);
+      held_from.push_back(now);
+      held_to.push_back(NEVER);
+      held_values.push_back(values[$]);
+    endfunction
+
+    function void hold_end(realtime now);
+      foreach (held_to[i])
+        if (held_to[i] == NEVER)
+          held_to[i] = now;
+    endfunction
+
+    function bit held_in(int unsigned value, realtime low, realtime high);
+      for (int i = 0; i < values.size(); i++) begin
+        realtime ends = (i + 1 < values.size()) ? times[i + 1] : NEVER;
+        if (values[i] == value && times[i] <= high && ends >= low)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function string window(realtime low, realtime high);
+      string text = "";
+      for (int i = 0; i < values.size(); i++) begin
+        realtime ends = (i + 1 < values.size()) ? times[i + 1] : NEVER;
+        if (times[i] <= high && ends >= low)
+          text = {text, $sformatf(" %0d", values[i])};
+      end
+      return text;
+    endfunction
+
+    // While the core is in reset the shadow keeps the last value it copied, which may be
+    // any value that the counter held in the settling time before the reset.
+    function bit allows(int unsigned value, realtime low, realtime high, realtime settle);
+      if (held_in(value, low, high))
+        return 1;
+      foreach (held_values[i])
+        if (held_from[i] <= high && held_to[i] >= low && held_in(value, held_from[i] - settle, held_from[i]))
+          return 1;
+      return 0;
+    endfunction
+  endclass
+
+  typedef struct packed {
+    int alloc;
+    bit [3:0] id;
+    bit hit;
+    bit [45:0] target;
+    bit [45:0] truth;
+    int due;
+  } outstanding_t;
+
+  class itp_bench;
+    virtual itp_tb_if vif;
+    string test_name;
+    int seed;
+    real period_ns;
+    itp_model model;
+    itp_ring_model ring_model;
+
+    function new(virtual itp_tb_if vif, string test_name, int seed, real period_ns);
+      this.vif = vif;
+      this.test_name = test_name;
+      this.seed = seed;
+      this.period_ns = period_ns;
+      model = new(NUM_TABLES);
+      ring_model = new();
+      if ($value$plusargs("trace_from=%d", trace_from))
+        if (!$value$plusargs("trace_to=%d", trace_to))
+          trace_to = trace_from + 40;
+      if (!$value$plusargs("model_verbose=%d", model.verbose) && $test$plusargs("model_verbose"))
+        model.verbose = 1;
+      random_state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
+      void'(random32());
+    endfunction
+
+    // RANDOM NUMBERS
+
+    bit [63:0] random_state = 64'h9e3779b97f4a7c15;
+
+    function int unsigned random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[47:16];
+    endfunction
+
+    function int random_range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    function bit [45:0] random46();
+      return {random32(), random32()};
+    endfunction
+
+    // ERRORS
+
+    int cycle = 0;
+    int error_count = 0;
+
+    function void fail(string message);
+      error_count++;
+      if (error_count <= 12)
+        $display("ERROR at %0t, cycle %0d: %s", $realtime, cycle, message);
+      if (error_count == 12) begin
+        $display("BENCH FAIL after %0d errors", error_count);
+        $finish;
+      end
+    endfunction
+
+    counter_trace traces[COUNTERS];
+
+    function int unsigned model_counter(int index);
+      case (index)
+        0: return model.lookups;
+        1: return model.hits;
+        2: return model.low_margins;
+        3: return model.mispredicts;
+        4: return model.updates_issued;
+        5: return model.allocations;
+        default: return model.squashes;
+      endcase
+    endfunction
+
+    // core reset timeline, for STATUS
+    realtime core_fall_times[$];
+    realtime core_rise_times[$];
+    realtime core_ready_times[$];
+
+    function bit core_in_reset_throughout(realtime low, realtime high);
+      realtime last_fall = -1.0;
+      foreach (core_fall_times[i])
+        if (core_fall_times[i] <= low)
+          last_fall = core_fall_times[i];
+      if (last_fall < 0.0)
+        return 0;
+      foreach (core_rise_times[i])
+        if (core_rise_times[i] > last_fall && core_rise_times[i] <= high)
+          return 0;
+      return 1;
+    endfunction
+
+    function bit core_running_throughout(realtime low, realtime high);
+      realtime last_ready = -1.0;
+      foreach (core_ready_times[i])
+        if (core_ready_times[i] <= low)
+          last_ready = core_ready_times[i];
+      if (last_ready < 0.0)
+        return 0;
+      foreach (core_fall_times[i])
+        if (core_fall_times[i] > last_ready && core_fall_times[i] <= high)
+          return 0;
+      return 1;
+    endfunction
+
+    // BRANCH PROGRAM
+
+    // kind 0 has one target, kind 1 picks among its targets by the two previous branches,
+    // kind 2 picks at random.
+    bit [45:0] branch_pc[BRANCHES];
+    bit [45:0] branch_target[BRANCHES][8];
+    int branch_targets[BRANCHES];
+    int branch_kind[BRANCHES];
+    int branch_count = 0;
+    int working_set[$];
+    int loop_branches[$];
+    int loop_position = 0;
+
+    function int make_branch(int set, int tag, int kind, int targets);
+      int b = branch_count;
+      branch_count++;
+      branch_pc[b] = {random32(), random32()};
+      branch_pc[b][20:9] = tag[11:0];
+      branch_pc[b][8:2] = set[6:0];
+      branch_pc[b][1:0] = 0;
+      branch_kind[b] = kind;
+      branch_targets[b] = targets;
+      for (int i = 0; i < 8; i++)
+        branch_target[b][i] = {random32(), random32()} & ~46'h3;
+      return b;
+    endfunction
+
+    // per-allocation bookkeeping, indexed by allocation number
+    bit [45:0] alloc_pc[ALLOC_RING];
+    bit [45:0] alloc_truth[ALLOC_RING];
+    int alloc_accept_edge[ALLOC_RING];
+    bit alloc_open[ALLOC_RING];
+    int open_count = 0;
+
+    function bit [45:0] truth_for(int branch, int alloc);
+      bit [45:0] previous = (alloc >= 1) ? alloc_pc[(alloc - 1) % ALLOC_RING] : 46'h0;
+      bit [45:0] second = (alloc >= 2) ? alloc_pc[(alloc - 2) % ALLOC_RING] : 46'h0;
+      bit [7:0] mix;
+      if (branch < 0)
+        return random46();
+      case (branch_kind[branch])
+        0: return branch_target[branch][0];
+        1: begin
+          mix = previous[9:2] ^ previous[17:10] ^ {second[5:2], second[9:6]};
+          return branch_target[branch][mix % branch_targets[branch]];
+        end
+        default: return branch_target[branch][random_range(0, branch_targets[branch] - 1)];
+      endcase
+    endfunction
+
+    // BRANCH UNIT
+
+    outstanding_t outstanding[$];
+
+    // stimulus knobs
+    int req_percent = 100;
+    int resolve_percent = 100;
+    int resolve_delay_max = 2;
+    bit resolve_in_order = 1;
+    bit hold_oldest = 0;
+    int junk_percent = 0;
+    int flip_percent = 0;
+    int squash_percent = 0;
+    int paused = 0;
+    bit ring_traffic = 0;
+    bit junk_since_reset = 0;
+
+    // values driven for the next clock edge
+    bit drv_rst_n = 0;
+    bit drv_req_valid;
+    bit [45:0] drv_req_pc;
+    int drv_branch;
+    bit drv_rslv_valid;
+    bit [3:0] drv_rslv_id;
+    bit [45:0] drv_rslv_target;
+    bit drv_rslv_mispredict;
+    bit drv_squash_valid;
+    bit [3:0] drv_squash_id;
+    bit drv_squash_next;
+
+    function int pick_branch();
+      if (loop_branches.size() > 0) begin
+        loop_position = (loop_position + 1) % loop_branches.size();
+        return loop_branches[loop_position];
+      end
+      return working_set[random_range(0, working_set.size() - 1)];
+    endfunction
+
+    // A loop of branches repeats its long histories, so every weight table is trained on the
+    // same rows again and again.
+    function void build_loop(int length);
+      loop_branches.delete();
+      for (int i = 0; i < length; i++)
+        loop_branches.push_back(working_set[random_range(0, working_set.size() - 1)]);
+      loop_position = 0;
+    endfunction
+
+    function void close_alloc(int alloc);
+      if (alloc_open[alloc % ALLOC_RING]) begin
+        alloc_open[alloc % ALLOC_RING] = 0;
+        open_count--;
+      end
+    endfunction
+
+    function void resolve_entry(int index);
+      outstanding_t entry = outstanding[index];
+      bit wrong = !(entry.hit && entry.target == entry.truth);
+      drv_rslv_valid = 1;
+      drv_rslv_id = entry.id;
+      drv_rslv_target = entry.truth;
+      drv_rslv_mispredict = wrong ^ (paused == 0 && chance(flip_percent));
+      outstanding.delete(index);
+      close_alloc(entry.alloc);
+    endfunction
+
+    function void choose_resolve();
+      int candidates[$];
+      foreach (outstanding[i]) begin
+        bit due = paused != 0 || outstanding[i].due <= cycle;
+        bit held = paused == 0 && hold_oldest && outstanding[i].alloc == model.head;
+        if (due && !held)
+          candidates.push_back(i);
+      end
+      if (candidates.size() == 0)
+        return;
+      if (paused == 0 && !chance(resolve_percent))
+        return;
+      if (resolve_in_order || paused != 0)
+        resolve_entry(candidates[0]);
+      else
+        resolve_entry(candidates[random_range(0, candidates.size() - 1)]);
+    endfunction
+
+    function bit squash_allowed(bit [3:0] id, bit next);
+      return !model.squash_ambiguous(id, next, drv_req_valid && model.req_ready);
+    endfunction
+
+    function void choose_squash();
+      int tail = model.tail;
+      int furthest = model.furthest_lo;
+      int oldest = (furthest - RECORDS > 0) ? furthest - RECORDS : 0;
+      int kind = random_range(0, 99);
+      bit next = 0;
+      bit [3:0] id;
+      if (kind < 20) begin
+        next = 1;
+        id = random32();
+      end else if (kind < 85 && tail > oldest) begin
+        id = random_range(oldest, tail - 1);
+      end else if (kind < 95 && furthest > tail) begin
+        id = random_range(tail, furthest - 1);
+      end else begin
+        id = random32();
+      end
+      if (!squash_allowed(id, next))
+        return;
+      drv_squash_valid = 1;
+      drv_squash_id = id;
+      drv_squash_next = next;
+    endfunction
+
+    function void auto_stimulus();
+      drv_req_valid = 0;
+      drv_req_pc = random46();
+      drv_branch = -1;
+      drv_rslv_valid = 0;
+      drv_rslv_id = random32();
+      drv_rslv_target = random46();
+      drv_rslv_mispredict = random32();
+      drv_squash_valid = 0;
+      drv_squash_id = random32();
+      drv_squash_next = random32();
+
+      if (paused == 0 && working_set.size() > 0 && chance(req_percent)) begin
+        drv_branch = pick_branch();
+        drv_req_valid = 1;
+        drv_req_pc = branch_pc[drv_branch];
+      end
+
+      choose_resolve();
+      if (!drv_rslv_valid && paused == 0 && chance(junk_percent)) begin
+        drv_rslv_valid = 1;
+        junk_since_reset = 1;
+      end
+
+      // No squash between the release of the core reset and the first rise of req_ready, since
+      // the interface leaves open whether such a squash is counted.
+      if (paused == 0 && squash_percent > 0 && model.active() && model.ready_enabled &&
+          chance(squash_percent))
+        choose_squash();
+    endfunction
+
+    // CORE CYCLE
+
+    int core_rise_cycle = 0;
+    int watched_alloc = -1;
+    int trace_from = -1;
+    int trace_to = -1;
+    int watched_update_edge = 0;
+    int max_latency = 0;
+    int offered_requests = 0;
+    int accepted_requests = 0;
+    bit measuring = 0;
+
+    function void core_checks();
+      bit expect_req_ready;
+      bit expect_rslv_ready;
+      if (vif.rst_n && model.awaiting_ready() && vif.req_ready === 1'b1) begin
+        if (cycle - core_rise_cycle > READY_LIMIT_CYCLES)
+          fail($sformatf("req_ready rose %0d cycles after rst_n", cycle - core_rise_cycle));
+        model.enable_ready();
+        model.set_config(ring_model.control, ring_model.threshold);
+        core_ready_times.push_back($realtime);
+        foreach (traces[i])
+          traces[i].hold_end($realtime);
+      end
+      if (vif.rst_n && model.awaiting_ready() && cycle - core_rise_cycle == READY_LIMIT_CYCLES + 1)
+        fail("req_ready did not rise within 300 cycles of rst_n");
+
+      expect_req_ready = vif.rst_n && model.req_ready;
+      expect_rslv_ready = vif.rst_n && model.rslv_ready;
+      if (vif.req_ready !== expect_req_ready)
+        fail($sformatf("req_ready %b, expected %b", vif.req_ready, expect_req_ready));
+      if (vif.rslv_ready !== expect_rslv_ready)
+        fail($sformatf("rslv_ready %b, expected %b", vif.rslv_ready, expect_rslv_ready));
+      if (vif.pred_valid !== model.pred_valid)
+        fail($sformatf("pred_valid %b, expected %b (allocation %0d)", vif.pred_valid, model.pred_valid,
+                       model.pred_alloc));
+      else if (model.pred_valid) begin
+        if (vif.pred_id !== model.pred_id)
+          fail($sformatf("pred_id %0d, expected %0d", vif.pred_id, model.pred_id));
+        if (vif.pred_hit !== model.pred_hit)
+          fail($sformatf("pred_hit %b, expected %b (id %0d)", vif.pred_hit, model.pred_hit, model.pred_id));
+        if (vif.pred_target !== model.pred_target)
+          fail($sformatf("pred_target %h, expected %h (id %0d)", vif.pred_target, model.pred_target,
+                         model.pred_id));
+        if (vif.pred_low_margin !== model.pred_low_margin)
+          fail($sformatf("pred_low_margin %b, expected %b (id %0d)", vif.pred_low_margin,
+                         model.pred_low_margin, model.pred_id));
+      end
+      if (vif.pred_hit === 1'b0 && vif.pred_target !== 46'h0)
+        fail($sformatf("pred_target %h with pred_hit low", vif.pred_target));
+      if (vif.scan_out !== 9'h0)
+        fail($sformatf("scan_out %h in mission mode", vif.scan_out));
+    endfunction
+
+    function void after_edge(realtime edge_time);
+      if (model.ev_update && model.ev_update_alloc == watched_alloc)
+        watched_update_edge = model.edge_num;
+      if (model.ev_reset) begin
+        outstanding.delete();
+        foreach (alloc_open[i])
+          alloc_open[i] = 0;
+        open_count = 0;
+        junk_since_reset = 0;
+      end
+
+      if (model.ev_accept) begin
+        int slot_index = model.ev_accept_alloc % ALLOC_RING;
+        alloc_pc[slot_index] = drv_req_pc;
+        alloc_accept_edge[slot_index] = model.edge_num;
+        alloc_truth[slot_index] = truth_for(drv_branch, model.ev_accept_alloc);
+        alloc_open[slot_index] = 1;
+        open_count++;
+      end
+
+      if (model.ev_removed) begin
+        for (int i = outstanding.size() - 1; i >= 0; i--)
+          if (outstanding[i].alloc >= model.ev_removed_from)
+            outstanding.delete(i);
+        for (int a = model.ev_removed_from; a < model.ev_removed_from + model.ev_removed_count; a++)
+          close_alloc(a);
+      end
+
+      if (model.pred_valid) begin
+        outstanding_t entry;
+        int latency = model.edge_num - alloc_accept_edge[model.pred_alloc % ALLOC_RING];
+        entry.alloc = model.pred_alloc;
+        entry.id = model.pred_id;
+        entry.hit = model.pred_hit;
+        entry.target = model.pred_target;
+        entry.truth = alloc_truth[model.pred_alloc % ALLOC_RING];
+        entry.due = cycle + 1 + random_range(0, resolve_delay_max);
+        outstanding.push_back(entry);
+        if (latency > max_latency)
+          max_latency = latency;
+      end
+
+      if (model.active())
+        for (int i = 0; i < COUNTERS; i++)
+          traces[i].record(edge_time, model_counter(i));
+    endfunction
+
+    task tick();
+      bit dut_accept;
+      vif.req_valid = drv_req_valid;
+      vif.req_pc = drv_req_pc;
+      vif.rslv_valid = drv_rslv_valid;
+      vif.rslv_id = drv_rslv_id;
+      vif.rslv_target = drv_rslv_target;
+      vif.rslv_mispredict = drv_rslv_mispredict;
+      vif.squash_valid = drv_squash_valid;
+      vif.squash_id = drv_squash_id;
+      vif.squash_next = drv_squash_next;
+
+      if (drv_rst_n !== vif.rst_n) begin
+        int latest_ps = int'((period_ns / 2.0 - 0.08) * 1000.0);
+        #(random_range(50, latest_ps) / 1000.0);
+        vif.rst_n = drv_rst_n;
+        if (!vif.rst_n) begin
+          core_fall_times.push_back($realtime);
+          foreach (traces[i])
+            traces[i].hold_begin($realtime);
+          #0.02;
+          if (vif.req_ready !== 1'b0 || vif.rslv_ready !== 1'b0)
+            fail($sformatf("req_ready %b or rslv_ready %b still high after rst_n fell (rst_n %b, clk %b)",
+                           vif.req_ready, vif.rslv_ready, vif.rst_n, vif.clk));
+        end else begin
+          core_rise_times.push_back($realtime);
+          core_rise_cycle = cycle;
+        end
+      end
+
+      dut_accept = vif.req_valid && vif.req_ready;
+      if (measuring) begin
+        offered_requests += vif.req_valid;
+        accepted_requests += dut_accept;
+      end
+      if (dut_accept && !junk_since_reset && open_count >= RECORDS)
+        fail("a request was accepted while 16 accepted requests were unresolved");
+
+      if (trace_from >= 0 && cycle >= trace_from && cycle <= trace_to)
+        $display("trace %0d: req %b pc %h ready %b | rslv %b id %0d mis %b | squash %b id %0d next %b | head %0d tail %0d F %0d/%0d shift %0d",
+                 cycle, drv_req_valid, drv_req_pc, model.req_ready, drv_rslv_valid, drv_rslv_id,
+                 drv_rslv_mispredict, drv_squash_valid, drv_squash_id, drv_squash_next, model.head,
+                 model.tail, model.furthest_lo, model.furthest_hi, model.shift_pending);
+      @(posedge vif.clk);
+      model.step(!vif.rst_n, drv_req_valid, drv_req_pc, drv_rslv_valid, drv_rslv_id, drv_rslv_target,
+                 drv_rslv_mispredict, drv_squash_valid, drv_squash_id, drv_squash_next);
+      after_edge($realtime);
+      @(negedge vif.clk);
+      cycle++;
+      core_checks();
+    endtask
+
+    task run_cycles(int count);
+      repeat (count) begin
+        auto_stimulus();
+        tick();
+      end
+    endtask
+
+    function int ring_cycles_in_core_cycles(int ring_cycles);
+      return int'(ring_cycles * RING_PERIOD_NS / period_ns) + 2;
+    endfunction
+
+    task pause_and_drain();
+      int guard = 0;
+      paused++;
+      while (!(model.idle() && outstanding.size() == 0)) begin
+        auto_stimulus();
+        tick();
+        guard++;
+        if (guard == 3000) begin
+          fail($sformatf("the core did not drain: %0d live, %0d outstanding", model.live(),
+                         outstanding.size()));
+          break;
+        end
+      end
+      run_cycles(8);
+    endtask
+
+    task resume();
+      paused--;
+    endtask
+
+    // RING DRIVER AND CHECKER
+
+    int ring_queue[$];
+    bit drv_ring_rst_n = 0;
+    int ring_cycle = 0;
+    int ring_reads_checked = 0;
+    int status_reset_reads = 0;
+    int status_running_reads = 0;
+    int status_pending_reads = 0;
+    int status_quiet_reads = 0;
+    realtime ring_fall_time = 0.0;
+    realtime ring_release_time = 0.0;
+    bit [31:0] last_read_value[256];
+    bit last_read_seen[256];
+
+    function void ring_frame(bit write, bit done, int hop, bit [7:0] address, bit [31:0] data);
+      ring_queue.push_back({1'b1, write, done, hop[4:0]});
+      ring_queue.push_back(address);
+      for (int i = 0; i < 4; i++)
+        ring_queue.push_back(data[8 * i +: 8]);
+    endfunction
+
+    function void ring_read(bit [7:0] address);
+      ring_frame(0, 0, 0, address, random32());
+    endfunction
+
+    function void ring_write(bit [7:0] address, bit [31:0] data);
+      ring_frame(1, 0, 0, address, data);
+    endfunction
+
+    function void ring_gap();
+      int length = random_range(0, 3);
+      for (int i = 0; i < length; i++)
+        ring_queue.push_back(chance(30) ? random_range(1, 127) : 0);
+    endfunction
+
+    // Background ring traffic never changes the configuration, because the core copy may only
+    // change while the core is idle.
+    function void ring_background();
+      int kind = random_range(0, 99);
+      bit [31:0] data = random32();
+      ring_gap();
+      if (kind < 35)
+        ring_read(8'h10 + random_range(0, COUNTERS - 1));
+      else if (kind < 45)
+        ring_read(random_range(0, 2));
+      else if (kind < 50)
+        ring_read(chance(50) ? 8'h03 + random_range(0, 12) : 8'h17 + random_range(0, 232));
+      else if (kind < 60)
+        ring_write(chance(50) ? 8'h02 : 8'h10 + random_range(0, 8), data);
+      else if (kind < 70) begin
+        if (chance(50))
+          ring_write(8'h00, {data[31:2], ring_model.control});
+        else
+          ring_write(8'h01, {data[31:8], ring_model.threshold});
+      end else if (kind < 85)
+        ring_frame(chance(50), 0, random_range(1, 31), random_range(0, 2), data);
+      else
+        ring_frame(chance(50), 1, random_range(0, 31), random_range(0, 2), data);
+    endfunction
+
+    function void evaluate_read(itp_ring_read read);
+      realtime low = read.address_time - CROSSING_RING_CYCLES * RING_PERIOD_NS;
+      realtime high = read.data_time;
+      last_read_value[read.address] = read.value;
+      last_read_seen[read.address] = 1;
+      ring_reads_checked++;
+      if (read.address == 8'h02) begin
+        if (core_in_reset_throughout(low, high)) begin
+          status_reset_reads++;
+          if (read.value[0] !== 1'b1)
+            fail("STATUS bit 0 clear while the core is in reset");
+        end
+        if (core_running_throughout(low, high)) begin
+          status_running_reads++;
+          if (read.value[0] !== 1'b0)
+            fail("STATUS bit 0 set while the core runs");
+          if (ring_model.config_change_time >= read.address_time - 2.5 * RING_PERIOD_NS) begin
+            status_pending_reads++;
+            if (read.value[1] !== 1'b1)
+              fail("STATUS bit 1 clear just after a configuration write");
+          end
+          if (ring_model.config_write_time < low && ring_release_time < read.address_time -
+              SETTLE_RING_CYCLES * RING_PERIOD_NS && ring_fall_time <= ring_release_time) begin
+            status_quiet_reads++;
+            if (read.value[1] !== 1'b0)
+              fail("STATUS bit 1 set with no configuration change for 17 ring cycles");
+          end
+        end
+      end else begin
+        int index = read.address - 8'h10;
+        if (!traces[index].allows(read.value, low, high, read.address_time - low))
+          fail($sformatf("counter 0x%02h read %0d, model held%s over the read's window", read.address,
+                         read.value, traces[index].window(low, high)));
+      end
+    endfunction
+
+    function void ring_checks();
+      bit [7:0] expected = ring_model.out;
+      bit [7:0] care = ring_model.out_care;
+      if (((vif.ring_out ^ expected) & care) !== 8'h00)
+        fail($sformatf("ring_out %02h, expected %02h (mask %02h), ring cycle %0d", vif.ring_out, expected,
+                       care, ring_cycle));
+      if (ring_model.out_read != null) begin
+        itp_ring_read read = ring_model.out_read;
+        read.value[8 * ring_model.out_byte +: 8] = vif.ring_out;
+        read.bytes_seen++;
+        if (read.bytes_seen == 4)
+          evaluate_read(read);
+      end
+    endfunction
+
+    task ring_process();
+      forever begin
+        @(posedge vif.ring_clk);
+        ring_model.step($realtime, !vif.ring_rst_n, vif.ring_in);
+        @(negedge vif.ring_clk);
+        ring_cycle++;
+        ring_checks();
+        if (ring_queue.size() == 0 && ring_traffic)
+          ring_background();
+        vif.ring_in = (ring_queue.size() > 0) ? 8'(ring_queue.pop_front()) : 8'h00;
+        if (drv_ring_rst_n !== vif.ring_rst_n) begin
+          #(random_range(50, 4500) / 1000.0);
+          vif.ring_rst_n = drv_ring_rst_n;
+          if (vif.ring_rst_n)
+            ring_release_time = $realtime;
+          else
+            ring_fall_time = $realtime;
+        end
+      end
+    endtask
+
+    task wait_ring_empty();
+      while (ring_queue.size() > 0 || ring_model.in_frame)
+        run_cycles(1);
+      run_cycles(ring_cycles_in_core_cycles(2));
+    endtask
+
+    task change_config(bit [1:0] control, bit [7:0] threshold);
+      bit background = ring_traffic;
+      pause_and_drain();
+      ring_traffic = 0;
+      wait_ring_empty();
+      ring_write(8'h00, {random32() & 32'hfffffffc, control});
+      ring_write(8'h01, {random32() & 32'hffffff00, threshold});
+      ring_read(8'h02);
+      wait_ring_empty();
+      run_cycles(ring_cycles_in_core_cycles(CROSSING_RING_CYCLES - 2));
+      model.set_config(ring_model.control, ring_model.threshold);
+      ring_traffic = background;
+      resume();
+    endtask
+
+    // RESETS
+
+    task wait_core_ready();
+      int guard = 0;
+      while (!model.ready_enabled && guard < READY_LIMIT_CYCLES + 10) begin
+        run_cycles(1);
+        guard++;
+      end
+    endtask
+
+    task start_up();
+      foreach (traces[i]) begin
+        traces[i] = new();
+        traces[i].record(0.0, 0);
+      end
+      drv_rst_n = 0;
+      drv_ring_rst_n = 0;
+      run_cycles(10);
+      drv_ring_rst_n = 1;
+      run_cycles(ring_cycles_in_core_cycles(4));
+      drv_rst_n = 1;
+      wait_core_ready();
+    endtask
+
+    // END OF A RUN
+
+    task finish_run();
+      pause_and_drain();
+      ring_traffic = 0;
+      wait_ring_empty();
+      run_cycles(ring_cycles_in_core_cycles(SETTLE_RING_CYCLES));
+      for (int i = 0; i < COUNTERS; i++)
+        last_read_seen[8'h10 + i] = 0;
+      ring_read(8'h00);
+      ring_read(8'h01);
+      ring_read(8'h02);
+      for (int i = 0; i < COUNTERS; i++)
+        ring_read(8'h10 + i);
+      wait_ring_empty();
+      for (int i = 0; i < COUNTERS; i++)
+        if (!last_read_seen[8'h10 + i] || last_read_value[8'h10 + i] != model_counter(i))
+          fail($sformatf("counter 0x%02h reads %0d at rest, model %0d", 8'h10 + i,
+                         last_read_value[8'h10 + i], model_counter(i)));
+      if (model.ambiguous_squashes != 0)
+        fail($sformatf("%0d squashes depended on an open point of the interface",
+                       model.ambiguous_squashes));
+      resume();
+
+      $display("counts: lookups %0d hits %0d low margins %0d mispredicts %0d updates %0d allocations %0d squashes %0d",
+               model.lookups, model.hits, model.low_margins, model.mispredicts, model.updates_issued,
+               model.allocations, model.squashes);
+      $display("ring: %0d counter and STATUS reads, STATUS in reset %0d, running %0d, pending %0d, settled %0d",
+               ring_reads_checked, status_reset_reads, status_running_reads, status_pending_reads,
+               status_quiet_reads);
+      $display("FIGURE cycles %0d", cycle);
+      $display("FIGURE latency_cycles %0d", max_latency);
+      if (max_latency != 5)
+        fail($sformatf("largest latency %0d cycles, expected 5", max_latency));
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL with %0d errors", error_count);
+      $finish;
+    endtask
+
+    // PROGRAMS
+
+    int fixed_branches[$];
+    int path_branches[$];
+
+    // Fixed branches sit alone in sets 0 to 63. Path-correlated branches share sets 64 to 111
+    // two by two, and random-target branches use sets 112 to 127. The first branch of each kind
+    // has tag 0, the tag of a cleared entry.
+    function void build_program(int fixed, int correlated, int random_targets);
+      for (int i = 0; i < fixed; i++)
+        fixed_branches.push_back(make_branch(i % 64, 16 * i, 0, 1));
+      for (int i = 0; i < correlated; i++)
+        path_branches.push_back(make_branch(64 + (i / 2) % 48, (i == 0) ? 0 : 16 * i + 2, 1,
+                                            random_range(2, 6)));
+      working_set = {fixed_branches, path_branches};
+      for (int i = 0; i < random_targets; i++)
+        working_set.push_back(make_branch(112 + i % 16, 16 * i, 2, random_range(2, 8)));
+    endfunction
+
+    task offer_request(int branch);
+      int guard = 0;
+      forever begin
+        auto_stimulus();
+        drv_req_valid = 1;
+        drv_req_pc = branch_pc[branch];
+        drv_branch = branch;
+        if (model.req_ready)
+          break;
+        tick();
+        guard++;
+        if (guard == 100) begin
+          fail("req_ready stayed low for a directed request");
+          break;
+        end
+      end
+    endtask
+
+    task squash_now(bit [3:0] id, bit next);
+      if (!squash_allowed(id, next)) begin
+        $display("note: cycle %0d, squash of id %0d skipped, its outcome depends on an open point", cycle, id);
+        tick();
+        return;
+      end
+      drv_squash_valid = 1;
+      drv_squash_id = id;
+      drv_squash_next = next;
+      tick();
+    endtask
+
+    function int oldest_nameable();
+      return (model.furthest_lo - RECORDS > 0) ? model.furthest_lo - RECORDS : 0;
+    endfunction
+
+    task release_core();
+      bit resolved_first = 0;
+      int saved_squash = squash_percent;
+      int saved_delay = resolve_delay_max;
+      int saved_request = req_percent;
+      squash_percent = 0;
+      req_percent = 100;
+      resolve_delay_max = 0;
+      drv_rst_n = 1;
+      while (!model.ready_enabled) begin
+        auto_stimulus();
+        if (!resolved_first && vif.rst_n && model.rslv_ready) begin
+          drv_rslv_valid = 1;
+          resolved_first = 1;
+        end
+        tick();
+        if (cycle - core_rise_cycle > READY_LIMIT_CYCLES + 5)
+          break;
+      end
+      run_cycles(12);
+      squash_percent = saved_squash;
+      resolve_delay_max = saved_delay;
+      req_percent = saved_request;
+    endtask
+
+    // TESTS
+
+    task test_workload();
+      int updates_before;
+      int mispredicts_before;
+      int low_margins_before;
+      int rate;
+      start_up();
+      build_program(24, 8, 0);
+      ring_traffic = 1;
+      resolve_delay_max = 3;
+      squash_percent = 1;
+      flip_percent = 2;
+      run_cycles(1500);
+
+      // measured window: trained fixed branches only, so no update is due
+      working_set = fixed_branches;
+      squash_percent = 0;
+      flip_percent = 0;
+      run_cycles(150);
+      updates_before = model.updates_issued;
+      mispredicts_before = model.mispredicts;
+      low_margins_before = model.low_margins;
+      measuring = 1;
+      run_cycles(1200);
+      measuring = 0;
+      if (model.updates_issued != updates_before || model.mispredicts != mispredicts_before ||
+          model.low_margins != low_margins_before)
+        fail("an update, mispredict or low margin fell in the measured window");
+      rate = (offered_requests > 0) ? accepted_requests * 100 / offered_requests : 0;
+      $display("measured window: %0d requests offered, %0d accepted", offered_requests, accepted_requests);
+      $display("FIGURE lookup_rate_pct %0d", rate);
+      if (rate != 100)
+        fail($sformatf("lookup rate %0d%%, expected 100%%", rate));
+    endtask
+
+    task test_backpressure();
+      start_up();
+      build_program(16, 4, 0);
+      ring_traffic = 1;
+      flip_percent = 10;
+      run_cycles(100);
+      for (int round = 0; round < 8; round++) begin
+        int guard = 0;
+        hold_oldest = 1;
+        while (model.live() < RECORDS && guard < 300) begin
+          run_cycles(1);
+          guard++;
+        end
+        if (model.live() < RECORDS)
+          fail("the record table did not fill while the oldest record was held");
+        run_cycles(random_range(20, 40));
+        hold_oldest = 0;
+        req_percent = random_range(30, 100);
+        run_cycles(random_range(3, 25));
+        req_percent = 100;
+      end
+    endtask
+
+    task test_mispredict();
+      start_up();
+      change_config(2'b11, 8'd8);
+      ring_traffic = 1;
+      for (int i = 0; i < 12; i++)
+        working_set.push_back(make_branch(5, 100 + i, 0, 1));
+      for (int i = 0; i < 3; i++)
+        working_set.push_back(make_branch(9, 7, 1, 8));
+      for (int i = 0; i < 4; i++)
+        working_set.push_back(make_branch(20 + i, 200 + i, 2, 6));
+      for (int i = 0; i < 6; i++)
+        working_set.push_back(make_branch(40 + i / 2, 300 + i, 1, 3));
+      resolve_delay_max = 0;
+      run_cycles(1200);
+      resolve_in_order = 0;
+      resolve_delay_max = 4;
+      flip_percent = 5;
+      run_cycles(500);
+      build_loop(9);
+      run_cycles(600);
+      loop_branches.delete();
+    endtask
+
+    task squash_after_accept(int offset, int variant);
+      int named;
+      int guard = 0;
+      forever begin
+        auto_stimulus();
+        if (drv_req_valid && model.req_ready)
+          break;
+        tick();
+        guard++;
+        if (guard == 100) begin
+          fail("no request was taken before a directed squash");
+          return;
+        end
+      end
+      named = model.tail;
+      if (offset == 0) begin
+        if (variant % 2 == 0 || named - 1 < oldest_nameable())
+          squash_now(random32(), 1);
+        else
+          squash_now(named - 1, 0);
+        return;
+      end
+      tick();
+      repeat (offset - 1)
+        run_cycles(1);
+      auto_stimulus();
+      squash_now(named, 0);
+    endtask
+
+    task test_squash_offsets();
+      start_up();
+      change_config(2'b11, 8'd4);
+      build_program(6, 14, 0);
+      ring_traffic = 1;
+      run_cycles(400);
+      build_loop(11);
+      run_cycles(500);
+      for (int round = 0; round < 4; round++)
+        for (int offset = 0; offset <= 5; offset++) begin
+          run_cycles(random_range(6, 14));
+          squash_after_accept(offset, round);
+          run_cycles(random_range(10, 24));
+        end
+    endtask
+
+    task fill_table();
+      int guard = 0;
+      hold_oldest = 1;
+      while (model.live() < RECORDS && guard < 300) begin
+        run_cycles(1);
+        guard++;
+      end
+      if (model.live() < RECORDS)
+        fail("the record table did not fill while the oldest record was held");
+    endtask
+
+    function void expect_removed(int count, string what);
+      int seen = model.ev_removed ? model.ev_removed_count : 0;
+      if (seen != count)
+        fail($sformatf("bench: %s removed %0d allocations, intended %0d", what, seen, count));
+    endfunction
+
+    task wait_ready();
+      int guard = 0;
+      while (!model.req_ready && guard < 100) begin
+        run_cycles(1);
+        guard++;
+      end
+    endtask
+
+    task test_squash_depth();
+      int tail;
+      int retired;
+      start_up();
+      change_config(2'b11, 8'd2);
+      build_program(6, 10, 0);
+      ring_traffic = 1;
+
+      // names an allocation not made since reset, then one that was
+      req_percent = 0;
+      for (int i = 0; i < 3; i++) begin
+        offer_request(fixed_branches[i]);
+        tick();
+      end
+      offer_request(path_branches[0]);
+      squash_now(model.furthest_lo + 5, 0);
+      expect_removed(0, "a squash of an allocation not made since reset");
+      run_cycles(10);
+      offer_request(path_branches[1]);
+      squash_now(model.furthest_lo, 0);
+      expect_removed(0, "a squash of allocation furthest - 16");
+      run_cycles(10);
+      offer_request(path_branches[2]);
+      squash_now(1, 0);
+      expect_removed(5, "a squash of allocation 1");
+      req_percent = 100;
+      run_cycles(300);
+
+      // one allocation, no request at the squash edge
+      auto_stimulus();
+      drv_req_valid = 0;
+      squash_now(model.tail - 1, 0);
+      expect_removed(1, "a squash of one allocation");
+      run_cycles(40);
+
+      // sixteen live records, IDs wrapped at several places
+      for (int round = 0; round < 3; round++) begin
+        fill_table();
+        auto_stimulus();
+        squash_now(model.head, 0);
+        expect_removed(RECORDS, "a squash of a full table");
+        hold_oldest = 0;
+        run_cycles(random_range(30, 50));
+      end
+
+      // sixteen allocations, most of them retired, with and without a request at the squash edge
+      for (int round = 0; round < 2; round++) begin
+        run_cycles(40);
+        wait_ready();
+        auto_stimulus();
+        drv_req_valid = round == 0;
+        drv_req_pc = branch_pc[path_branches[0]];
+        drv_branch = path_branches[0];
+        squash_now(model.tail - RECORDS, 0);
+        expect_removed(RECORDS + (round == 0), "a squash of sixteen allocations");
+        run_cycles(60);
+      end
+
+      // a retired record that had resolved correct
+      run_cycles(40);
+      begin
+        int guard = 0;
+        do begin
+          run_cycles(1);
+          guard++;
+        end while (!(model.ev_retire && !model.ev_update && model.live() > 0 && model.live() < RECORDS) &&
+                   guard < 300);
+        retired = model.ev_retire_alloc;
+      end
+      auto_stimulus();
+      drv_req_valid = 0;
+      tail = model.tail;
+      squash_now(retired, 0);
+      expect_removed(tail - retired, "a squash from a retired record");
+      run_cycles(40);
+
+      // squash_next with and without a request at the same edge
+      wait_ready();
+      auto_stimulus();
+      drv_req_valid = 1;
+      squash_now(random32(), 1);
+      expect_removed(1, "squash_next with a request");
+      run_cycles(20);
+      auto_stimulus();
+      drv_req_valid = 0;
+      squash_now(random32(), 1);
+      expect_removed(0, "squash_next without a request");
+      run_cycles(20);
+
+      // two squashes at consecutive edges, the second named from the furthest tail
+      run_cycles(40);
+      wait_ready();
+      tail = model.tail;
+      auto_stimulus();
+      squash_now(tail - 6, 0);
+      expect_removed(6 + model.ev_accept, "the first of two squashes");
+      auto_stimulus();
+      squash_now(tail - 4, 0);
+      expect_removed(0, "a second squash of removed allocations");
+      run_cycles(30);
+      wait_ready();
+      tail = model.tail;
+      auto_stimulus();
+      squash_now(tail - 4, 0);
+      expect_removed(4 + model.ev_accept, "the first of two squashes");
+      auto_stimulus();
+      squash_now(tail - 9, 0);
+      expect_removed(5, "a second, deeper squash");
+      run_cycles(30);
+      tail = model.tail;
+      auto_stimulus();
+      drv_req_valid = 0;
+      squash_now(tail - 7, 0);
+      expect_removed(7, "the first of two squashes");
+      auto_stimulus();
+      squash_now(model.tail + 2, 0);
+      expect_removed(0, "a second squash beyond the tail");
+      run_cycles(30);
+
+      // storm of random squashes
+      squash_percent = 15;
+      run_cycles(400);
+      squash_percent = 0;
+    endtask
+
+    task test_repeat_resolve();
+      start_up();
+      change_config(2'b11, 8'd6);
+      build_program(8, 8, 0);
+      ring_traffic = 1;
+      run_cycles(600);
+      for (int round = 0; round < 2; round++)
+        for (int offset = -3; offset <= 2; offset++) begin
+          int branch = (round == 0) ? make_branch(112 + offset + 3, 900 + offset, 0, 1)
+                                    : path_branches[offset + 3];
+          int alloc;
+          int found;
+          int resolve_edge;
+          pause_and_drain();
+          resume();
+          req_percent = 0;
+          resolve_percent = 0;
+          offer_request(branch);
+          tick();
+          alloc = model.ev_accept_alloc;
+          found = -1;
+          while (found < 0) begin
+            foreach (outstanding[i])
+              if (outstanding[i].alloc == alloc)
+                found = i;
+            if (found < 0)
+              run_cycles(1);
+          end
+          auto_stimulus();
+          resolve_entry(found);
+          drv_rslv_mispredict = 1;
+          if (round == 0)
+            drv_rslv_target = random46();
+          tick();
+          resolve_edge = model.edge_num;
+          watched_alloc = alloc;
+          watched_update_edge = -1;
+          repeat (3 + offset)
+            run_cycles(1);
+          auto_stimulus();
+          drv_rslv_valid = 1;
+          drv_rslv_id = alloc[3:0];
+          drv_rslv_target = random46();
+          drv_rslv_mispredict = random32();
+          tick();
+          run_cycles(4);
+          if (watched_update_edge != resolve_edge + 2)
+            fail($sformatf("directed update issued at edge %0d, its resolve taken at %0d", watched_update_edge,
+                           resolve_edge));
+          req_percent = 100;
+          resolve_percent = 100;
+          working_set.push_back(branch);
+          run_cycles(60);
+          void'(working_set.pop_back());
+        end
+    endtask
+
+    task test_core_reset();
+      start_up();
+      build_program(12, 10, 2);
+      ring_traffic = 1;
+      change_config(2'b11, 8'h50);
+      squash_percent = 2;
+      flip_percent = 3;
+      junk_percent = 2;
+      run_cycles(600);
+
+      // Long reset, with STATUS and counter reads while it lasts. Training is switched off
+      // just before the release, so a stale configuration copy would show at once as updates.
+      drv_rst_n = 0;
+      run_cycles(ring_cycles_in_core_cycles(20));
+      ring_write(8'h01, 8'h0c);
+      run_cycles(ring_cycles_in_core_cycles(25));
+      ring_read(8'h00);
+      ring_read(8'h01);
+      ring_read(8'h02);
+      for (int i = 0; i < COUNTERS; i++)
+        ring_read(8'h10 + i);
+      wait_ring_empty();
+      ring_write(8'h00, 32'h1);
+      wait_ring_empty();
+      release_core();
+      ring_read(8'h02);
+      run_cycles(300);
+      change_config(2'b11, 8'h0c);
+      run_cycles(300);
+
+      // short reset
+      drv_rst_n = 0;
+      run_cycles(3);
+      release_core();
+      run_cycles(500);
+    endtask
+
+    task ring_reset_pulse(int hold_ring_cycles, bit frame_at_release);
+      drv_ring_rst_n = 0;
+      run_cycles(ring_cycles_in_core_cycles(hold_ring_cycles));
+      if (frame_at_release) begin
+        ring_traffic = 0;
+        ring_queue.delete();
+        ring_queue.push_back(8'h80 | random_range(0, 63));
+        ring_queue.push_back(8'hc0 | random_range(0, 63));
+        ring_read(8'h00);
+        ring_read(8'h10);
+        ring_read(8'h01);
+      end
+      drv_ring_rst_n = 1;
+    endtask
+
+    task test_ring_reset();
+      int guard = 0;
+      start_up();
+      build_program(12, 10, 2);
+      ring_traffic = 1;
+      squash_percent = 2;
+      flip_percent = 3;
+      run_cycles(400);
+
+      // fall in the middle of a served frame, with core traffic going on
+      while (!(ring_model.in_frame && ring_model.position == 3) && guard < 1000) begin
+        run_cycles(1);
+        guard++;
+      end
+      ring_reset_pulse(12, 1);
+      wait_ring_empty();
+      if (ring_model.first_symbol != 8'h80)
+        fail($sformatf("bench: the first symbol taken after the ring reset was %02h, not the header",
+                       ring_model.first_symbol));
+      ring_traffic = 1;
+      run_cycles(400);
+
+      // a ring reset alone returns the configuration to its reset values
+      change_config(2'b01, 8'h08);
+      run_cycles(300);
+      pause_and_drain();
+      ring_traffic = 0;
+      wait_ring_empty();
+      ring_reset_pulse(5, 0);
+      run_cycles(ring_cycles_in_core_cycles(SETTLE_RING_CYCLES + 3));
+      model.set_config(2'b11, 8'h20);
+      ring_read(8'h00);
+      ring_read(8'h01);
+      wait_ring_empty();
+      resume();
+      ring_traffic = 1;
+      run_cycles(400);
+    endtask
+
+    task test_ring();
+      bit [7:0] unknown_addresses[5] = '{8'h03, 8'h0f, 8'h17, 8'h80, 8'hff};
+      start_up();
+      build_program(12, 10, 2);
+      flip_percent = 3;
+      run_cycles(200);
+
+      // back-to-back frames with the core running
+      ring_read(8'h00);
+      ring_read(8'h01);
+      ring_read(8'h02);
+      for (int i = 0; i < COUNTERS; i++)
+        ring_read(8'h10 + i);
+      foreach (unknown_addresses[i])
+        ring_read(unknown_addresses[i]);
+      ring_write(8'h02, random32());
+      for (int i = 0; i < COUNTERS; i++)
+        ring_write(8'h10 + i, random32());
+      ring_write(8'h20, random32());
+      ring_write(8'hff, random32());
+      ring_write(8'h00, {random32() & 32'hfffffffc, 2'b11});
+      ring_write(8'h01, {random32() & 32'hffffff00, 8'h20});
+      ring_frame(1, 0, 1, 8'h00, 32'h0);
+      ring_frame(0, 0, 5, 8'h10, random32());
+      ring_frame(1, 0, 31, 8'h01, 32'h0);
+      ring_frame(0, 0, 2, 8'h02, random32());
+      ring_queue.push_back(8'h5a);
+      ring_queue.push_back(8'h01);
+      ring_frame(1, 1, 0, 8'h00, 32'h0);
+      ring_frame(0, 1, 0, 8'h10, random32());
+      ring_frame(1, 1, 3, 8'h01, 32'h0);
+      ring_read(8'h00);
+      ring_read(8'h01);
+      for (int i = 0; i < COUNTERS; i++)
+        ring_read(8'h10 + i);
+      wait_ring_empty();
+      ring_traffic = 1;
+      squash_percent = 2;
+      run_cycles(600);
+
+      // configuration effects on predictions and training
+      change_config(2'b10, 8'h20);
+      run_cycles(300);
+      change_config(2'b01, 8'h20);
+      run_cycles(300);
+      change_config(2'b00, 8'h20);
+      run_cycles(200);
+      change_config(2'b11, 8'h00);
+      run_cycles(300);
+      change_config(2'b11, 8'hff);
+      run_cycles(300);
+      change_config(2'b11, 8'h20);
+      run_cycles(200);
+    endtask
+
+    task test_random();
+      int request_choices[5] = '{20, 60, 90, 100, 100};
+      int resolve_choices[3] = '{30, 70, 100};
+      bit [7:0] threshold_choices[6] = '{8'h00, 8'h08, 8'h20, 8'h60, 8'hff, 8'h00};
+      start_up();
+      threshold_choices[5] = random32();
+      build_program(random_range(4, 24), random_range(4, 20), random_range(0, 6));
+      ring_traffic = 1;
+      while (cycle < 4500) begin
+        int kind = random_range(0, 99);
+        if (kind < 50) begin
+          req_percent = request_choices[random_range(0, 4)];
+          resolve_percent = resolve_choices[random_range(0, 2)];
+          resolve_delay_max = random_range(0, 8);
+          resolve_in_order = chance(50);
+          junk_percent = random_range(0, 4);
+          flip_percent = random_range(0, 10);
+          squash_percent = random_range(0, 8);
+          if (chance(40))
+            build_loop(random_range(3, 14));
+          else
+            loop_branches.delete();
+          run_cycles(random_range(80, 300));
+        end else if (kind < 58) begin
+          change_config(random32(), threshold_choices[random_range(0, 5)]);
+        end else if (kind < 65) begin
+          drv_rst_n = 0;
+          run_cycles(random_range(1, 30));
+          release_core();
+        end else if (kind < 72) begin
+          if (ring_model.control == 2'b11 && ring_model.threshold == 8'h20) begin
+            ring_reset_pulse(random_range(1, 8), chance(50));
+            wait_ring_empty();
+            ring_traffic = 1;
+          end else begin
+            pause_and_drain();
+            ring_traffic = 0;
+            wait_ring_empty();
+            ring_reset_pulse(random_range(1, 8), 0);
+            run_cycles(ring_cycles_in_core_cycles(SETTLE_RING_CYCLES + 3));
+            model.set_config(2'b11, 8'h20);
+            resume();
+            ring_traffic = 1;
+          end
+        end else if (kind < 86) begin
+          hold_oldest = 1;
+          run_cycles(random_range(30, 80));
+          hold_oldest = 0;
+        end else begin
+          int saved = squash_percent;
+          squash_percent = 25;
+          run_cycles(random_range(40, 100));
+          squash_percent = saved;
+        end
+      end
+    endtask
+
+
+    task run();
+      fork
+        ring_process();
+      join_none
+      @(negedge vif.clk);
+      case (test_name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "mispredict": test_mispredict();
+        "squash_offsets": test_squash_offsets();
+        "squash_depth": test_squash_depth();
+        "repeat_resolve": test_repeat_resolve();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "ring": test_ring();
+        "random": test_random();
+        default: begin
+          $display("BENCH FAIL: unknown test %s", test_name);
+          $finish;
+        end
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+endpackage
+
+module itp_tb;
+  import itp_bench_pkg::*;
+
+  itp_tb_if bus ();
+
+  itp dut (
+    .clk(bus.clk),
+    .rst_n(bus.rst_n),
+    .req_valid(bus.req_valid),
+    .req_pc(bus.req_pc),
+    .req_ready(bus.req_ready),
+    .pred_valid(bus.pred_valid),
+    .pred_target(bus.pred_target),
+    .pred_hit(bus.pred_hit),
+    .pred_low_margin(bus.pred_low_margin),
+    .pred_id(bus.pred_id),
+    .rslv_valid(bus.rslv_valid),
+    .rslv_id(bus.rslv_id),
+    .rslv_target(bus.rslv_target),
+    .rslv_mispredict(bus.rslv_mispredict),
+    .rslv_ready(bus.rslv_ready),
+    .squash_valid(bus.squash_valid),
+    .squash_id(bus.squash_id),
+    .squash_next(bus.squash_next),
+    .ring_clk(bus.ring_clk),
+    .ring_rst_n(bus.ring_rst_n),
+    .ring_in(bus.ring_in),
+    .ring_out(bus.ring_out),
+    .scan_en(bus.scan_en),
+    .scan_in(bus.scan_in),
+    .scan_out(bus.scan_out)
+  );
+
+  // CLOCKS
+
+  string test_name;
+  int seed;
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) bus.clk = ~bus.clk;
+  end
+
+  // The ring clock starts 3.3 ns late so that its edges drift across the core clock.
+  initial begin
+    #3.3;
+    forever #(RING_PERIOD_NS / 2.0) bus.ring_clk = ~bus.ring_clk;
+  end
+
+  // RUN
+
+  itp_bench bench;
+
+  // Both resets fall before the first clock edge, so they act at once from any start.
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    #0.1;
+    bus.rst_n = 0;
+    bus.ring_rst_n = 0;
+    bench = new(bus, test_name, seed, period_ns);
+    bench.run();
+  end
+
+  initial begin
+    #200us;
+    $display("BENCH FAIL: watchdog at %0t", $realtime);
+    $finish;
+  end
+
+endmodule

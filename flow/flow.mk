@@ -1,0 +1,88 @@
+FLOW_THREADS ?= $(if $(THREADS),$(THREADS),8)
+FLOW_DIR ?= build/flow
+FLOW_DESIGN ?= design.json
+FLOW_SDC ?= constraints/itp_func.sdc
+FLOW_OVERRIDES ?=
+FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+FLOW_OPENROAD ?= openroad
+FLOW_YOSYS ?= yosys
+FLOW_HOME ?= /opt/orfs/flow
+
+design_field = $(shell $(FLOW_PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(value))' $(FLOW_DESIGN) $(1))
+
+FLOW_RTL = $(call design_field,files)
+FLOW_INCLUDES = $(call design_field,inc)
+FLOW_DEFINES = $(call design_field,defines)
+
+FLOW_SETUP = flow/setup.tcl $(FLOW_OVERRIDES)
+FLOW_CHECKS = flow/checks.tcl
+FLOW_CONSTRAINTS = $(FLOW_SDC) $(wildcard constraints/*.sdc constraints/*/*.sdc) constraints/itp.pin_order
+
+export FLOW_DIR FLOW_SDC FLOW_OVERRIDES FLOW_HOME
+
+# Each stage has a key file that holds the hashes of its inputs. A key is
+# rewritten only when its content changes, so make redoes a stage on a change
+# of content and never on a date alone.
+define flow_key
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+flow_openroad = $(FLOW_OPENROAD) -threads $(FLOW_THREADS) -exit -no_init \
+  -log $(FLOW_DIR)/logs/$(1).log flow/$(2).tcl
+
+.PHONY: synth floorplan pdn place flow-ci flow-check flow-clean flow-key-force
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+# SYNTHESIS
+$(FLOW_DIR)/1_synth.key: flow-key-force
+	@test -n "$(strip $(FLOW_RTL))" || { echo "no RTL files in $(FLOW_DESIGN)"; exit 1; }
+	$(call flow_key,$(FLOW_DESIGN) $(FLOW_RTL) $(FLOW_SETUP) flow/synthesis.tcl flow/itp_clock_gate.v,$(FLOW_DEFINES) $(FLOW_INCLUDES) $(FLOW_OVERRIDES))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.key
+	FLOW_RTL="$(FLOW_RTL)" FLOW_DEFINES="$(FLOW_DEFINES)" FLOW_INCLUDES="$(FLOW_INCLUDES)" \
+	  $(FLOW_YOSYS) -q -c flow/synthesis.tcl -l $(FLOW_DIR)/logs/1_synth.log
+
+$(FLOW_DIR)/reports/synth_vt.rpt: $(FLOW_DIR)/1_synth.v
+	$(FLOW_PYTHON) scripts/count_vt $< > $@.new
+	@mv -f $@.new $@
+	@cat $@
+
+# FLOORPLAN
+$(FLOW_DIR)/2_floorplan.key: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/reports/synth_vt.rpt flow-key-force
+	$(call flow_key,$< $(FLOW_SETUP) $(FLOW_CHECKS) flow/floorplan.tcl $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(FLOW_OVERRIDES))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.key
+	$(call flow_openroad,2_floorplan,floorplan)
+
+# POWER GRID
+$(FLOW_DIR)/3_pdn.key: $(FLOW_DIR)/2_floorplan.odb flow-key-force
+	$(call flow_key,$< $(FLOW_SETUP) flow/power_grid.tcl,$(FLOW_OVERRIDES))
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.key
+	$(call flow_openroad,3_pdn,power_grid)
+
+# PLACEMENT
+$(FLOW_DIR)/4_place.key: $(FLOW_DIR)/3_pdn.odb flow-key-force
+	$(call flow_key,$< $(FLOW_SETUP) $(FLOW_CHECKS) flow/placement.tcl $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(FLOW_OVERRIDES))
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.key
+	$(call flow_openroad,4_place,placement)
+
+# CHECKS
+flow-check: $(FLOW_DIR)/4_place.odb
+	$(FLOW_PYTHON) scripts/count_vt $(FLOW_DIR)/4_place.v > $(FLOW_DIR)/reports/place_vt.rpt; \
+	  status=$$?; cat $(FLOW_DIR)/reports/place_vt.rpt; exit $$status
+	$(FLOW_OPENROAD) -exit -no_init -log $(FLOW_DIR)/logs/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+
+flow-ci: flow-check
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,58 @@
+source flow/setup.tcl
+source flow/checks.tcl
+load_libraries
+read_db $flow_dir/3_pdn.odb
+read_constraints $::env(FLOW_SDC)
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $place_dont_use
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind. Each load gets its own copy
+# beside it, so no constant net spans the block.
+repair_tie_fanout -separation 0.5 [join [split $tie_low] /]
+repair_tie_fanout -separation 0.5 [join [split $tie_high] /]
+
+# GLOBAL PLACEMENT
+timed global_placement {
+  global_placement -timing_driven -density $place_density
+}
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+timed repair_design {
+  repair_design
+}
+
+# DETAILED PLACEMENT
+timed detailed_placement {
+  detailed_placement
+  optimize_mirroring
+}
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+set timing_report [report_file place_timing.rpt]
+report_checks -path_delay max -group_path_count $timing_report_paths \
+  -fields {slew cap fanout} -digits 1 > $timing_report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_wns -digits 1 >> $timing_report
+report_worst_slack -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_tns -digits 1
+report_wns -digits 1
+
+# CONSTRAINED ENDPOINTS
+set problems [timing_setup_problems]
+set handle [open [report_file place_constrained.rpt] w]
+puts $handle [join $problems \n]
+close $handle
+if {[llength $problems]} {
+  utl::error FLW 40 "timing setup is not clean:\n[string range [join $problems \n] 0 3000]"
+}
+
+write_db $flow_dir/4_place.odb
+write_verilog $flow_dir/4_place.v

@@ -1,0 +1,146 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set flow_dir $::env(FLOW_DIR)
+set top_module itp
+
+# LVT comes first and gives the flops, ties and clock buffers, with RVT as
+# the second choice. SLVT is left out, so its share starts at zero against the
+# limit of 35%.
+set vt_tags {L R}
+set primary_vt [lindex $vt_tags 0]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x64 fakeram7_128x64}
+set weight_master fakeram_256x64
+set target_master fakeram7_128x64
+
+# SYNTHESIS
+set clock_period_ps 1176
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set abc_driver BUFx2_ASAP7_75t_$primary_vt
+set abc_load_ff 3.898
+set tie_low "TIELOx1_ASAP7_75t_$primary_vt L"
+set tie_high "TIEHIx1_ASAP7_75t_$primary_vt H"
+set min_buffer "BUFx2_ASAP7_75t_$primary_vt A Y"
+
+# CONSTRAINTS
+# The mission-mode SDC leaves scan_en free when this is set.
+set flow_scan_free 1
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set core_utilization 0.50
+set core_aspect 1.5
+set core_margin 1.08
+set south_band 20.0
+set macro_back_gap 3.0
+set side_channel_share 0.22
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set tap_distance 25
+set pin_order_file constraints/itp.pin_order
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+
+# Macro pins must sit on M4 tracks (offset 0.012, pitch 0.048), so every macro
+# origin is a multiple of 0.048 um in y. x follows the placement site.
+set macro_grid_y 0.048
+set macro_grid_x 0.054
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.352
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_spacing 1.2
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_spacing 1.2
+set m9_pitch 21.6
+set macro_m5_pitch 2.16
+set macro_m5_offset 1.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set place_density 0.60
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+set timing_report_paths 20
+
+# OVERRIDES
+# Test cases change settings from a file that FLOW_OVERRIDES names.
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+  source $::env(FLOW_OVERRIDES)
+}
+
+# PROCEDURES
+proc timed {label script} {
+  set start [clock milliseconds]
+  uplevel 1 $script
+  utl::info FLW 50 [format "%s took %.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+proc cell_lefs {} {
+  global platform_dir vt_tags
+  set files {}
+  foreach vt $vt_tags {
+    lappend files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  return $files
+}
+
+proc liberty_files {corner} {
+  global lib_dir vt_tags macro_masters
+  set files {}
+  foreach vt $vt_tags {
+    set vt_name ${vt}VT
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt_name}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt_name}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt_name}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt_name}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt_name}_${corner}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+proc load_libraries {} {
+  global tech_lef platform_dir macro_masters
+  source $platform_dir/liberty_suppressions.tcl
+  read_lef $tech_lef
+  foreach lef [cell_lefs] { read_lef $lef }
+  foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
+  foreach lib [liberty_files SS] { read_liberty $lib }
+}
+
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops the grid analysis.
+  # These are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc report_file {name} {
+  global flow_dir
+  file mkdir $flow_dir/reports
+  return $flow_dir/reports/$name
+}
+

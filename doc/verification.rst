@@ -83,6 +83,11 @@ The bench also asserts from the ports alone that no request is accepted while
 16 accepted requests are unresolved, and it reports the largest latency from
 accept to prediction (``FIGURE latency_cycles``), which must be 5.
 
+The directed cases of ``mispredict`` also check that the stimulus reached its
+purpose. Every entry allocated there must land in its intended way, and before
+each saturation lookup the shared weight rows of the model must hold the
+intended values. Such a failure is printed with the prefix ``bench:``.
+
 Stimulus
 --------
 
@@ -101,6 +106,23 @@ an allocation already removed, or an unused ID, or uses ``squash_next``. Ring
 traffic runs in the background: reads of every register and unknown address,
 writes to read-only and unknown addresses, writes of CONTROL and THRESHOLD with
 their current values, frames for other hops and frames already served.
+
+Weight saturation is reached in a directed phase of ``mispredict``. Branches
+with one base index and one set of path bits read the same row of every table
+once the history holds only their path bits (240 accepts), whatever their sets
+and tags. Three sets are filled with such branches:
+
+- a different tag in each way, so that its branch trains one way alone;
+- the tag pairs of ways 0-1, 2-3, 4-5 and 6-7, whose lookups are checked;
+- the tag pairs of ways 0-2, 1-3, 4-6 and 5-7, whose updates step one way down.
+
+Every update of the phase is forced by the mispredict bit, because the margins
+soon exceed any threshold. The weights of one way then move together in all
+tables, so a way scores ``NUM_TABLES`` times its weight. A way is stepped
+past +127 or -128 and then looked up against the other way of its pair, held one
+step behind, which puts the margin exactly on the threshold of ``NUM_TABLES``. A
+weight that leaves saturation by one in any table then shows as a low margin or
+as the other way's target. This is done three times at each end for every way.
 
 Runs
 ----
@@ -127,9 +149,13 @@ refer to the table of the design review.
        times at different head positions so that IDs wrap.
      - 2, 3
    * - ``mispredict``
-     - Back-to-back mispredicting resolves into a crowded set, an eight-target
+     - Two cases of the correct way: a branch of tag 0 resolving to target 0
+       in set 0 after the sweep, where only the valid bit tells the invalid
+       entry apart, and two tags of one set resolving to one target. Then
+       back-to-back mispredicting resolves into a crowded set, an eight-target
        branch and random-target branches, first in order and then out of
-       order, then a loop of branches.
+       order, then a loop of branches (threshold 8). Last, the saturation
+       phase of every way at both ends (threshold 14).
      - 1
    * - ``squash_offsets``
      - A squash at every offset 0 to 5 cycles after an accept, four times,
@@ -176,7 +202,7 @@ Results
 -------
 
 Every run was built with Verilator 5.046 from the file lists of ``design.json``.
-On the current RTL (14 tables) all twelve runs pass, in about 2.7 s of wall
+On the current RTL (14 tables) all twelve runs pass, in about 3.1 s of wall
 time for the whole set.
 
 .. list-table::
@@ -192,8 +218,8 @@ time for the whole set.
      - 1,900
      - 0.07
    * - ``mispredict``
-     - 3,900
-     - 0.17
+     - 20,400
+     - 0.94
    * - ``squash_offsets``
      - 3,200
      - 0.20
@@ -226,6 +252,15 @@ constants in a scratch copy of the RTL. Leaving out those that touch only
 assertions or change nothing, 89% and 91% of them were caught. Nearly all
 survivors change only the timing of the configuration and counter handshakes,
 within the bounds of the specification.
+
+The mutation check of sign-off catches 27 of the 30 mutants of its main draw
+and 19 of the 20 of its control draw. Two of the main survivors change only the
+timing of the configuration handshake, and the third holds the test enable of a
+clock gate low, which matters only in scan shift. The control survivor keeps one
+target-cache macro enabled in every cycle, which the bench does not see at the
+ports. The directed cases of ``mispredict`` catch two mutants that the other
+runs miss: a saturating increment of way 0 in table 4 that returns +126, and a
+correct way chosen by its target alone.
 
 Line and branch coverage of the RTL over the twelve runs is 338 of 340 points
 in Verilator, not counting constant functions. The two points left are the

@@ -39,6 +39,9 @@ package itp_bench_pkg;
   localparam int BRANCHES = 256;
   localparam int COUNTERS = 7;
   localparam realtime NEVER = 1.0e15;
+  localparam bit [7:0] SHARED_BASE = 8'h5c;   // base index of the saturation branches
+  localparam bit [3:0] SHARED_PATH = 4'ha;    // their path bits
+  localparam int SATURATING_UPDATES = 258;   // more than the 255 steps from one end to the other
 
   // COUNTER TRACES
 
@@ -285,6 +288,7 @@ package itp_bench_pkg;
     bit hold_oldest = 0;
     int junk_percent = 0;
     int flip_percent = 0;
+    bit mispredict_always = 0;
     int squash_percent = 0;
     int paused = 0;
     bit ring_traffic = 0;
@@ -334,6 +338,8 @@ package itp_bench_pkg;
       drv_rslv_id = entry.id;
       drv_rslv_target = entry.truth;
       drv_rslv_mispredict = wrong ^ (paused == 0 && chance(flip_percent));
+      if (mispredict_always)
+        drv_rslv_mispredict = 1;
       outstanding.delete(index);
       close_alloc(entry.alloc);
     endfunction
@@ -896,6 +902,172 @@ package itp_bench_pkg;
       req_percent = saved_request;
     endtask
 
+    // DIRECTED TRAINING
+
+    task directed_request(int branch);
+      offer_request(branch);
+      tick();
+      pause_and_drain();
+      resume();
+    endtask
+
+    // Requests follow each other as fast as req_ready allows. With forced set, every one is
+    // resolved with the mispredict bit, so every one issues an update.
+    task request_burst(int branch, int count, bit forced);
+      mispredict_always = forced;
+      repeat (count) begin
+        offer_request(branch);
+        tick();
+      end
+      pause_and_drain();
+      resume();
+      mispredict_always = 0;
+    endtask
+
+    function void expect_entry(int branch, int way);
+      bit [6:0] set = branch_pc[branch][8:2];
+      if (!model.entry_valid[way][set] || model.entry_tag[way][set] != branch_pc[branch][20:9] ||
+          model.entry_target[way][set] != branch_target[branch][0])
+        fail($sformatf("bench: set %0d way %0d does not hold the entry of branch %0d", set, way, branch));
+    endfunction
+
+    // SHARED WEIGHT ROWS
+
+    // Branches with one base index and one set of path bits read the same row of every table once
+    // the history holds nothing but those path bits, whatever their sets and tags. Each group of
+    // eight sets has one set with these path bits, and the top three tag bits stay free.
+    function int shared_branch(bit [3:0] group, bit [2:0] variant);
+      int b = make_branch(0, 0, 0, 1);
+      bit [6:0] set = {group, group[3:1] ^ SHARED_PATH[2:0]};
+      bit tag_low = group[0] ^ SHARED_PATH[3];
+      branch_pc[b][8:2] = set;
+      branch_pc[b][20:9] = {variant, SHARED_BASE ^ {tag_low, set}, tag_low};
+      if (path_bits(branch_pc[b]) != SHARED_PATH || base_index(branch_pc[b]) != SHARED_BASE)
+        fail($sformatf("bench: branch %h leaves the shared rows", branch_pc[b]));
+      return b;
+    endfunction
+
+    function int twin_branch(int branch);
+      int twin = make_branch(0, 0, 0, 1);
+      branch_pc[twin] = branch_pc[branch];
+      return twin;
+    endfunction
+
+    int solo[WAYS];            // its tag in this way alone
+    int pair_toward[WAYS];     // ways 0-1, 2-3, 4-5 and 6-7 share a tag, resolved to this way
+    int demote_toward[WAYS];   // ways 0-2, 1-3, 4-6 and 5-7 share a tag, resolved to this way
+
+    task push_up(int way, int count);
+      request_burst(solo[way], count, 1);
+    endtask
+
+    task push_down(int way, int count);
+      request_burst(demote_toward[way ^ 2], count, 1);
+    endtask
+
+    function void expect_weight(int way, int value);
+      itp_record probe = new();
+      probe.alloc = model.tail;
+      probe.pc = branch_pc[solo[0]];
+      model.compute_index(probe);
+      for (int t = 0; t < NUM_TABLES; t++)
+        if (int'(model.weight[t][probe.index[t]][way]) != value)
+          fail($sformatf("bench: way %0d of table %0d holds %0d in the shared row, intended %0d", way, t,
+                         model.weight[t][probe.index[t]][way], value));
+    endfunction
+
+    task look(int best, int other, int best_weight, int other_weight);
+      expect_weight(best, best_weight);
+      expect_weight(other, other_weight);
+      directed_request(pair_toward[best]);
+    endtask
+
+    // One way is held at a saturated weight and stepped three more times, each step followed by a
+    // lookup of its pair. The other way of the pair stays one step behind the best, so the margin
+    // equals the threshold of NUM_TABLES. A weight that moves off saturation by one in any table
+    // turns the prediction into a low margin or into the other way.
+    task saturation_turn(int way, int other, bit top);
+      if (top) begin
+        push_up(way, 1);
+        push_down(other, 1);
+      end else begin
+        push_down(way, 1);
+        push_up(other, 1);
+      end
+      repeat (3)
+        if (top) begin
+          push_up(way, 1);
+          look(way, other, 127, 126);
+        end else begin
+          push_down(way, 1);
+          look(other, way, -127, -128);
+        end
+    endtask
+
+    // Each way of the pair set is saturated at +127 and at -128 in every table. Updates are forced
+    // by the mispredict bit, because the margins soon exceed any threshold.
+    task saturation_phase();
+      working_set.delete();
+      flip_percent = 0;
+      resolve_in_order = 1;
+      resolve_delay_max = 0;
+      change_config(2'b11, NUM_TABLES);
+
+      for (int way = 0; way < WAYS; way++)
+        solo[way] = shared_branch(4'hc, way);
+      for (int way = 0; way < WAYS; way += 2) begin
+        pair_toward[way] = shared_branch(4'hd, way / 2);
+        pair_toward[way + 1] = twin_branch(pair_toward[way]);
+      end
+      for (int way = 0; way < WAYS; way++)
+        if (!way[1]) begin
+          demote_toward[way] = shared_branch(4'hf, {way[2], way[0]});
+          demote_toward[way + 2] = twin_branch(demote_toward[way]);
+        end
+
+      // settle the history, then allocate every set in way order
+      request_burst(solo[0], HISTORY_NIBBLES + 10, 0);
+      for (int way = 0; way < WAYS; way++) begin
+        directed_request(solo[way]);
+        directed_request(pair_toward[way]);
+        directed_request(demote_toward[way]);
+        expect_entry(solo[way], way);
+        expect_entry(pair_toward[way], way);
+        expect_entry(demote_toward[way], way);
+      end
+
+      for (int first = 0; first < WAYS; first += 2) begin
+        push_up(first, SATURATING_UPDATES);
+        push_up(first + 1, SATURATING_UPDATES);
+        saturation_turn(first, first + 1, 1);
+        saturation_turn(first + 1, first, 1);
+        push_down(first, SATURATING_UPDATES);
+        push_down(first + 1, SATURATING_UPDATES);
+        saturation_turn(first, first + 1, 0);
+        saturation_turn(first + 1, first, 0);
+      end
+    endtask
+
+    // After the clearing sweep every entry of set 0 holds tag 0 and target 0 with its valid bit
+    // clear, so a branch of tag 0 that resolves to target 0 must still allocate. Two branches of one
+    // set with different tags and one target must each allocate their own entry.
+    task correct_way_cases();
+      int stale = make_branch(0, 0, 0, 1);
+      int first = make_branch(60, 401, 0, 1);
+      int second = make_branch(60, 402, 0, 1);
+      branch_target[stale][0] = 0;
+      branch_target[second][0] = branch_target[first][0];
+      directed_request(stale);
+      expect_entry(stale, 0);
+      directed_request(stale);
+      directed_request(first);
+      directed_request(second);
+      expect_entry(first, 0);
+      expect_entry(second, 1);
+      directed_request(second);
+      directed_request(first);
+    endtask
+
     // TESTS
 
     task test_workload();
@@ -959,6 +1131,7 @@ package itp_bench_pkg;
       start_up();
       change_config(2'b11, 8'd8);
       ring_traffic = 1;
+      correct_way_cases();
       for (int i = 0; i < 12; i++)
         working_set.push_back(make_branch(5, 100 + i, 0, 1));
       for (int i = 0; i < 3; i++)
@@ -976,6 +1149,7 @@ package itp_bench_pkg;
       build_loop(9);
       run_cycles(600);
       loop_branches.delete();
+      saturation_phase();
     endtask
 
     task squash_after_accept(int offset, int variant);

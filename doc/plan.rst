@@ -193,7 +193,7 @@ Memories
      - 16.72 x 21.6
    * - Weight tables
      - fakeram_256x64
-     - ``NUM_TABLES``
+     - ``NUM_TABLES`` (14)
      - 16.72 x 42.0
 
 Each macro is single ported, without a write mask, and sits behind a wrapper
@@ -204,46 +204,53 @@ block clears every row in a sweep of 256 cycles.
 Floorplan
 ---------
 
-The macro area is 8 x 361 plus 12 x 702 um2, which is 11,316 um2. With the
-standard-cell area of the first synthesis and a starting utilization of 50%,
-the core is a 3:2 rectangle of about 231 by 154 um. Every macro has its pins
-on one vertical edge on M4, so each column is placed R0 (pins west) or MY (pins
-east) to face a logic channel.
+With 14 tables the macro area is 8 x 361.15 plus 14 x 702.24 um2, which is
+12,721 um2. The first synthesis gives 5,127 um2 of cells with scan flops, so a
+starting utilization of 50% gives a 3:2 core of 231.3 by 154.2 um (run r02).
+Every macro has its pins on one vertical edge on M4, so each column is placed
+R0 (pins west) or MY (pins east) to face a logic channel. The floorplan script
+finds the macros by name, takes the core size from the synthesized cell area,
+and places the columns from the table count.
 
 .. list-table::
    :header-rows: 1
 
-   * - x from west (um)
+   * - x from the core's west edge (um)
      - Content
-   * - 0 to 17
-     - Weight column WA, three tables, MY
-   * - 17 to 44
-     - West channel: read registers, partial sums and update logic of WA and WB
-   * - 44 to 61
-     - Weight column WB, three tables, R0
-   * - 64 to 81
-     - Target column TA, ways 0 to 3, MY
-   * - 81 to 149
+   * - 0 to 16.7
+     - Weight column WA, tables 0, 4 and 8, MY
+   * - 16.7 to 44.2
+     - West channel: read registers and first carry-save level of WA and WB
+   * - 44.2 to 60.9
+     - Weight column WB, tables 1, 5 and 9, R0
+   * - 63.9 to 80.7
+     - Target column TA, ways 0 to 3, MY, above the south band
+   * - 80.7 to 150.6
      - Centre channel: history and index logic (south), final adders, pick,
        target mux, records, update control, ring (north)
-   * - 149 to 166
+   * - 107.3 to 124.0
+     - Weight column WC, tables 12 and 13, R0, against the north edge in the
+       middle of the centre channel
+   * - 150.6 to 167.3
      - Target column TB, ways 4 to 7, R0
-   * - 169 to 186
-     - Weight column EB, three tables, MY
-   * - 186 to 214
+   * - 170.4 to 187.1
+     - Weight column EB, tables 2, 6 and 10, MY
+   * - 187.1 to 214.5
      - East channel, as the west one
-   * - 214 to 231
-     - Weight column EA, three tables, R0
+   * - 214.5 to 231.3
+     - Weight column EA, tables 3, 7 and 11, R0
 
-- Weight columns are 126 um tall and stand against the north edge. A band of
-  about 20 um stays free along the south edge for east to west traffic. The
-  resolve and squash pins sit on the east edge within that band.
+- The four outer weight columns are 126 um tall and stand against the north
+  edge. A band of 28 um stays free along the south edge for east to west
+  traffic. The resolve and squash pins sit on the east edge within that band.
+- The fifth column holds the two tables beyond twelve. It stands in the centre
+  channel, where its read data is closest to the final adders. With 13 tables
+  it holds one macro.
 - The target columns stand at the south end of the centre, beside the pick
   logic and the prediction pins.
-- Facing macros are placed back to back, 3 um apart. Each pin edge keeps room
-  for about five hold buffers per input.
-- With 13 or 14 tables a fifth weight column, three macros tall, is added, and
-  the floorplan script places the columns from the table count.
+- Facing macros are placed back to back, 3 um apart. Each macro has a 2 um halo,
+  and each pin edge faces at least 10 um of channel, room for about five hold
+  buffers per input.
 - Signals use M1 to M7. The grid has M1 and M2 rails and straps on M5 to M9,
   each layer crossing the one below and joined at every crossing. M7 straps are
   coarse to leave M7 to signals. The M9 straps are the block's supply pins.
@@ -280,4 +287,6 @@ before 5% OCV.
      - 110
 
 ``NUM_TABLES`` is set within 10 to 14 from the cell count of the first
-synthesis, to come nearest 48,000 cells.
+synthesis, to come nearest 48,000 cells. Every count gives well under that
+(28,636 logic cells at 10 tables and 32,609 at 14, run r01), so the block uses
+14 tables.

@@ -48,8 +48,8 @@ First review
      - high
      - No index registers. The macros' address latches are the stage registers.
      - Every run checks a latency of exactly 5 (``FIGURE latency_cycles``).
-       Placed timing of the input and history registers to the farthest macro
-       address pin is in the placement run record.
+       Placement run r02: the worst path from the input and history registers
+       to a macro address pin has +73.9 ps of slack.
    * - 5
      - A core-domain register read needs about four ring cycles through a
        handshake, but the next symbol leaves two cycles later.
@@ -122,16 +122,17 @@ First review
      - medium
      - 13 and 14 tables use a fifth column, and the floorplan script places the
        columns from the table count.
-     - Floorplan and placement at the table count that synthesis selects
-       (placement run record).
+     - Floorplan and placement run r02 at 14 tables, with the fifth column in
+       the centre channel, and the floorplan check of our own.
    * - 14
      - M6 and M8 both run horizontally, so the M8 and M9 mesh had no path to
        the M5 and M6 grid.
      - high
      - Straps on every layer from M5 to M9, each crossing the one below and
        joined at every crossing.
-     - Power grid stage and ``signoff --early`` on the placed database. The IR
-       check comes with the first full sign-off run.
+     - The power grid stage, which stops on an unconnected supply pin, and
+       ``signoff --early`` on the placed database (run r02). The IR check
+       comes with the first full sign-off run and has not run yet.
    * - 15
      - An ICG and its buffer put a macro's read registers 50 to 90 ps after its
        SRAM clock pin.

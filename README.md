@@ -16,11 +16,54 @@ target-cache columns at the south end of the centre, logic channels between them
 
 ## Status
 
-FIGURES_STATUS
+The block is at its trial netlist: specification, full-size RTL, testbench,
+constraints and the flow through placement. It is **not signed off**. The figures
+below come from commit 92381a0 (run r02 for the layout, and the `signoff` runs of
+commit f99d1e4 for the bench and mutants), unless a row says otherwise.
+
+Closed:
+
+- The specification (`doc/interface.rst`) and the review table with a test or run
+  for every finding.
+- Full-size RTL with `NUM_TABLES` = 14, the count nearest the size estimate (run r01).
+- The testbench and reference model: `signoff run --only lock,design,bench,mutants`
+  passes (12 runs, mutants 27 of 30 and 19 of 20 caught).
+- Constraints for `func` and `shift`, and the flow through placement at 1,176 ps.
+  Placed setup slack at SS is -19.6 ps (run r02), inside the 5% of the period that
+  this stage allows. `signoff run --early` on the placed database passes.
+
+Open:
+
+- Scan stitching, the clock tree, timing repair after the tree, routing, GDS and a
+  whole `signoff` run in both modes. None of these has run, so nothing about them
+  is known yet.
+- Our own scripts for insertion delay and skew over all sinks, scan shift through
+  every chain, and the four-state reset check. They do not exist yet.
+- Coverage is not run in CI yet. It joins at RTL freeze, which has not been
+  declared.
+- IR drop has not been analysed.
+- The locked planned size of 96,000 cells is twice the requirements' 48,000. This
+  is listed in `signoff/pending` (`limits_cells`).
 
 ## Targets
 
-FIGURES_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | -19.6 ps WNS, -56.2 ps TNS, placed with ideal clocks | r02 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | not measured (no clock tree); +3.2 ps at SS with ideal clocks | r02 |
+| ring clock | 10 ns, asynchronous | constrained, crossings bounded at 1,176 ps | r02, `signoff --early` |
+| lookup rate | 100% | 100% | bench `workload` |
+| latency, accept to prediction | at most 5 cycles | 5 in every run | bench, all runs |
+| clock insertion delay | at most 350 ps | not measured (no clock tree) | |
+| clock skew | at most 80 ps | not measured (no clock tree) | |
+| SLVT share | at most 35% of cells | 0.00% (38,895 placed cells) | r02 |
+| outline | 3:2 rectangle, 50% starting utilization | 231.3 x 154.2 um core, 50.05% | r02 |
+| signal layers | M1 to M7, M8 and M9 for power | settings checked by `check_floorplan`; no routing yet | r02 |
+| static IR drop | at most 2% per rail | not measured | |
+| cell count | about 48,000 | 31,691 logic cells, 35,589 with buffers and ties | r02 synthesis |
+| scan | full scan, 100 MHz shift | 7,195 scan flops, 4 reset synchronizer flops outside; chains not stitched | r02 |
+| clock gating | ICG cells with test enable | 63 ICGx1 cells | r02 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, f99d1e4 |
 
 ## Documents
 

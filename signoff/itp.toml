@@ -43,3 +43,8 @@ reason = "handshake request and acknowledge levels and the core reset status, ea
 scheme = "qualified"
 from = ["u_ring.cfg_data", "u_core_registers.cnt_data"]
 reason = "held configuration and counter snapshot, loaded under the synchronized request and acknowledge"
+
+[[coverage.exclude]]
+module = "itp_train_select"
+text = ["end else if (not_recent_onehot != 8'd0) begin"]
+reason = "the fallback victim needs all eight recent bits set, which never happens: an update that would set the eighth clears the other seven, and the clearing sweep leaves them all clear"

@@ -26,8 +26,9 @@ Closed:
 - The specification (`doc/interface.rst`) and the review table with a test or run
   for every finding.
 - Full-size RTL with `NUM_TABLES` = 14, the count nearest the size estimate (run r01).
-- The testbench and reference model: `signoff run --only lock,design,bench,mutants`
-  passes (12 runs, mutants 27 of 30 and 19 of 20 caught).
+- The testbench and reference model: `signoff run --only lock,design,bench,coverage,mutants`
+  passes (12 runs, mutants 27 of 30 and 19 of 20 caught, 100% of lines and
+  branches with one reasoned exclusion).
 - Constraints for `func` and `shift`, and the flow through placement at 1,176 ps.
   Placed setup slack at SS is -19.6 ps (run r02), inside the 5% of the period that
   this stage allows. `signoff run --early` on the placed database passes.
@@ -39,8 +40,7 @@ Open:
   is known yet.
 - Our own scripts for insertion delay and skew over all sinks, scan shift through
   every chain, and the four-state reset check. They do not exist yet.
-- Coverage is not run in CI yet. It joins at RTL freeze, which has not been
-  declared.
+- RTL freeze has not been declared.
 - IR drop has not been analysed.
 - The locked planned size of 96,000 cells is twice the requirements' 48,000. This
   is listed in `signoff/pending` (`limits_cells`).
@@ -64,6 +64,7 @@ Open:
 | scan | full scan, 100 MHz shift | 7,195 scan flops, 4 reset synchronizer flops outside; chains not stitched | r02 |
 | clock gating | ICG cells with test enable | 63 ICGx1 cells | r02 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, f99d1e4 |
+| coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) | `signoff --only coverage`, f99d1e4 |
 
 ## Documents
 
@@ -91,7 +92,7 @@ as signed off.
 | `make flow-ci` | the flow through placement with its own checks |
 | `make early` | `signoff run --early` on the placed database |
 
-`make ci` runs, in order: `signoff run --only lock,design,bench,mutants`, the flow
+`make ci` runs, in order: `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply pin), the floorplan and
 SLVT checks of our own, `signoff run --early` on the placed database, and each own

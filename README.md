@@ -38,8 +38,9 @@ Open:
 - Scan stitching, the clock tree, timing repair after the tree, routing, GDS and a
   whole `signoff` run in both modes. None of these has run, so nothing about them
   is known yet.
-- Our own scripts for insertion delay and skew over all sinks, scan shift through
-  every chain, and the four-state reset check. They do not exist yet.
+- Our own scripts for insertion delay and skew over all sinks and for scan shift
+  through every chain. They do not exist yet. The four-state reset check
+  (`scripts/check_reset`) exists and runs in CI on the RTL and the placed netlist.
 - RTL freeze has not been declared.
 - IR drop has not been analysed.
 - The locked planned size of 96,000 cells is twice the requirements' 48,000. This
@@ -64,6 +65,7 @@ Open:
 | scan | full scan, 100 MHz shift | 7,195 scan flops, 4 reset synchronizer flops outside; chains not stitched | r02 |
 | clock gating | ICG cells with test enable | 63 ICGx1 cells | r02 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, f99d1e4 |
+| four-state reset | no control output unknown after reset | none unknown, on the RTL and the placed netlist; `req_ready` rose 259 cycles after `rst_n` | `scripts/check_reset`, r02 |
 | coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) | `signoff --only coverage`, f99d1e4 |
 
 ## Documents

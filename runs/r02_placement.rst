@@ -98,6 +98,16 @@ r02b and r02c ran in a separate build folder at 4 and 8 threads, and the
 difference between r02c and r02 is partly placement noise between two flow
 versions, not a design change.
 
+Repeat from a clean clone (r03)
+-------------------------------
+
+``.ci/run`` from a clean clone of commit 6f95a2b (the same RTL, constraints and
+flow as r02) placed the block with no failing setup endpoint (WNS and TNS 0.0)
+in the CI run of 17 minutes, where all 15 checks passed. The two runs used 8
+threads each but ran beside different loads, and timing-driven global
+placement did not give the same result, so placed slack here is known to about
+20 ps. We quote r02, the worse of the two.
+
 What was not checked
 --------------------
 

@@ -76,3 +76,14 @@ measured.
      - 
      - 5,127 (before placement repair)
      - r02_placement
+   * - r03
+     - 6f95a2b
+     - 14
+     - placement (CI from a clean clone)
+     - 0.0
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - r02_placement

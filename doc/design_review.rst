@@ -142,8 +142,10 @@ First review
      - medium
      - Read registers and macro clock pins are not gated. Other gates are
        copied to the taps they serve.
-     - The insertion and skew script over all flops and macro clock pins. It
-       comes with the clock tree, and does not exist yet.
+     - The insertion and skew check over all flops and macro clock pins
+       (``make clock-check``) on the first clock tree, run r04: 86.3 to
+       103.9 ps of skew at SS, still over the 80 ps limit. The gates are not yet copied
+       to their taps.
 
 Second review
 -------------

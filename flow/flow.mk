@@ -33,12 +33,13 @@ endef
 flow_openroad = $(FLOW_OPENROAD) -threads $(FLOW_THREADS) -exit -no_init \
   -log $(FLOW_DIR)/logs/$(1).log flow/$(2).tcl
 
-.PHONY: synth floorplan pdn place flow-ci flow-check flow-clean flow-key-force
+.PHONY: synth floorplan pdn place cts clock-check flow-ci flow-check flow-clean flow-key-force
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
 
 # SYNTHESIS
 $(FLOW_DIR)/1_synth.key: flow-key-force
@@ -75,7 +76,18 @@ $(FLOW_DIR)/4_place.key: $(FLOW_DIR)/3_pdn.odb flow-key-force
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.key
 	$(call flow_openroad,4_place,placement)
 
+# CLOCK TREE
+$(FLOW_DIR)/5_cts.key: $(FLOW_DIR)/4_place.odb flow-key-force
+	$(call flow_key,$< $(FLOW_SETUP) $(FLOW_CHECKS) flow/clock.tcl $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(FLOW_OVERRIDES))
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.key
+	$(call flow_openroad,5_cts,clock)
+
 # CHECKS
+clock-check: $(FLOW_DIR)/5_cts.odb
+	CLOCK_DATABASE=$< $(FLOW_OPENROAD) -threads $(FLOW_THREADS) -exit -no_init \
+	  -log $(FLOW_DIR)/logs/clock_report.log scripts/clock_report.tcl
+
 flow-check: $(FLOW_DIR)/4_place.odb
 	$(FLOW_PYTHON) scripts/count_vt $(FLOW_DIR)/4_place.v > $(FLOW_DIR)/reports/place_vt.rpt; \
 	  status=$$?; cat $(FLOW_DIR)/reports/place_vt.rpt; exit $$status

@@ -80,6 +80,18 @@ set place_density 0.60
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 set timing_report_paths 20
 
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_macro_buffer BUFx8_ASAP7_75t_$primary_vt
+set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
+set sram_clock_pin clk
+set clock_name clk
+set clock_delay_buffer_derate 0
+set cts_setup_margin 0
+# Hold is closed here at SS only. The FF corner follows in its own stage.
+set cts_hold_margin 5
+
 # OVERRIDES
 # Test cases change settings from a file that FLOW_OVERRIDES names.
 if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {

@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, with the stage it reached. Slack is setup at
 SS with 5% OCV and 35 ps of uncertainty, with ideal clocks and placement
-parasitics; hold is at the same corner. Area is standard-cell area without
+parasitics; hold is at the same corner. From r04 on, clocks are propagated through the
+tree and timing is after repair. Area is standard-cell area without
 macros. No run has reached routing yet, so overflow and DRC count are not
 measured.
 
@@ -87,3 +88,58 @@ measured.
      - 
      - 
      - r02_placement
+   * - r04a
+     - 6f95a2b and the clock stage
+     - 14
+     - clock tree (insertion 362.7 to 464.7 ps, skew 102.0 ps)
+     - 0.0
+     - 0.0
+     - +0.8
+     - 
+     - 
+     - 
+     - r04_clock_tree
+   * - r04b
+     - 6f95a2b and the clock stage
+     - 14
+     - clock tree (insertion 317.8 to 418.1 ps, skew 100.3 ps)
+     - -0.3
+     - -0.3
+     - +3.0
+     - 
+     - 
+     - 
+     - r04_clock_tree
+   * - r04c
+     - 6f95a2b and the clock stage
+     - 14
+     - clock tree (insertion 271.9 to 376.3 ps, skew 104.4 ps)
+     - 0.0
+     - 0.0
+     - +4.5
+     - 
+     - 
+     - 
+     - r04_clock_tree
+   * - r04d
+     - 6f95a2b and the clock stage
+     - 14
+     - clock tree (insertion 291.0 to 377.3 ps, skew 86.3 ps)
+     - 0.0
+     - 0.0
+     - +3.7
+     - 
+     - 
+     - 
+     - r04_clock_tree
+   * - r04e
+     - 6f95a2b and the clock stage, through make
+     - 14
+     - clock tree (insertion 290.6 to 394.6 ps, skew 103.9 ps)
+     - -1.5
+     - -3.6
+     - +3.2
+     - 
+     - 
+     - 
+     - r04_clock_tree

@@ -35,12 +35,18 @@ Closed:
 
 Open:
 
-- Scan stitching, the clock tree, timing repair after the tree, routing, GDS and a
-  whole `signoff` run in both modes. None of these has run, so nothing about them
-  is known yet.
-- Our own scripts for insertion delay and skew over all sinks and for scan shift
-  through every chain. They do not exist yet. The four-state reset check
-  (`scripts/check_reset`) exists and runs in CI on the RTL and the placed netlist.
+- A first clock-tree stage (`make cts`, run r04) exists. After the tree and its
+  repair, setup misses by 1.5 ps at SS, and insertion (394.6 ps through
+  make, 377.3 ps at best, against 350) and skew (103.9 ps, 86.3 at best,
+  against 80) miss, set by the flops behind clock gates. Both stand in
+  `signoff/pending`. The plan's trunk, H-tree and gate copies are not built yet,
+  and the FF corner is not timed.
+- Scan stitching, routing, GDS and a whole `signoff` run in both modes have not
+  run, so nothing about them is known yet.
+- The scan shift simulation through every chain does not exist yet. The
+  insertion and skew check (`scripts/clock_report.tcl`) and the four-state reset
+  check (`scripts/check_reset`) exist; the reset check runs in CI on the RTL and
+  the placed netlist.
 - RTL freeze has not been declared.
 - IR drop has not been analysed.
 - The locked planned size of 96,000 cells is twice the requirements' 48,000. This
@@ -50,13 +56,13 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | -19.6 ps WNS, -56.2 ps TNS, placed with ideal clocks | r02 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | not measured (no clock tree); +3.2 ps at SS with ideal clocks | r02 |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | -19.6 ps WNS placed with ideal clocks (r02); -1.5 ps WNS after the tree and repair, unrouted (r04e) | r02, r04e |
+| hold at FF, 8 ps uncertainty | slack >= 0 | not measured at FF; +3.2 ps at SS after the tree | r04e |
 | ring clock | 10 ns, asynchronous | constrained, crossings bounded at 1,176 ps | r02, `signoff --early` |
 | lookup rate | 100% | 100% | bench `workload` |
 | latency, accept to prediction | at most 5 cycles | 5 in every run | bench, all runs |
-| clock insertion delay | at most 350 ps | not measured (no clock tree) | |
-| clock skew | at most 80 ps | not measured (no clock tree) | |
+| clock insertion delay | at most 350 ps | 290.6 to 394.6 ps over 6,917 sinks at SS, estimated clock wires (377.3 ps at best, r04d) | r04e |
+| clock skew | at most 80 ps | 103.9 ps at SS (86.3 ps at best, r04d) | r04e |
 | SLVT share | at most 35% of cells | 0.00% (38,895 placed cells) | r02 |
 | outline | 3:2 rectangle, 50% starting utilization | 231.3 x 154.2 um core, 50.05% | r02 |
 | signal layers | M1 to M7, M8 and M9 for power | settings checked by `check_floorplan`; no routing yet | r02 |
@@ -92,6 +98,7 @@ as signed off.
 | `make mutants` | the bench with mutation testing |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each saving a database under `build/flow/` |
 | `make flow-ci` | the flow through placement with its own checks |
+| `make cts`, `make clock-check` | the clock-tree stage, and insertion and skew over every sink |
 | `make early` | `signoff run --early` on the placed database |
 
 `make ci` runs, in order: `signoff run --only lock,design,bench,coverage,mutants`, the flow

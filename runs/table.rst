@@ -89,7 +89,7 @@ measured.
      - 
      - r02_placement
    * - r04a
-     - 6f95a2b and the clock stage
+     - 6f95a2b and trial versions of the clock stage
      - 14
      - clock tree (insertion 362.7 to 464.7 ps, skew 102.0 ps)
      - 0.0
@@ -100,7 +100,7 @@ measured.
      - 
      - r04_clock_tree
    * - r04b
-     - 6f95a2b and the clock stage
+     - 6f95a2b and trial versions of the clock stage
      - 14
      - clock tree (insertion 317.8 to 418.1 ps, skew 100.3 ps)
      - -0.3
@@ -111,7 +111,7 @@ measured.
      - 
      - r04_clock_tree
    * - r04c
-     - 6f95a2b and the clock stage
+     - 6f95a2b and trial versions of the clock stage
      - 14
      - clock tree (insertion 271.9 to 376.3 ps, skew 104.4 ps)
      - 0.0
@@ -122,7 +122,7 @@ measured.
      - 
      - r04_clock_tree
    * - r04d
-     - 6f95a2b and the clock stage
+     - 6f95a2b and trial versions of the clock stage
      - 14
      - clock tree (insertion 291.0 to 377.3 ps, skew 86.3 ps)
      - 0.0
@@ -133,7 +133,7 @@ measured.
      - 
      - r04_clock_tree
    * - r04e
-     - 6f95a2b and the clock stage, through make
+     - 1731cf5
      - 14
      - clock tree (insertion 290.6 to 394.6 ps, skew 103.9 ps)
      - -1.5

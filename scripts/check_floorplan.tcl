@@ -194,9 +194,12 @@ verdict pin_sides $problems "(as $pin_order_file lists them)"
 # SCAN FLOPS
 # Every flop but the four reset synchronizer stages, which take a raw reset
 # port, is an SDFH with its SE pin driven from scan_en through buffers at most.
+# The placer buffers scan_en as a chain, not a tree, so the trace follows up
+# to 1,024 buffers and records the longest chain it walked.
 proc driven_by_port {net port} {
-  global driver_cache
-  for {set depth 0} {$depth < 64} {incr depth} {
+  global driver_cache longest_chain
+  for {set depth 0} {$depth < 1024} {incr depth} {
+    if {$depth > $longest_chain} { set longest_chain $depth }
     if {[dict exists $driver_cache $net]} { return [dict get $driver_cache $net] }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -223,6 +226,7 @@ set driver_cache {}
 set problems {}
 set scan_flops 0
 set other_flops 0
+set longest_chain 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master_name]} continue
@@ -243,7 +247,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$other_flops != 4} { lappend problems "found $other_flops reset synchronizer flops, not 4" }
-verdict scan_flops $problems "($scan_flops scan flops, $other_flops reset synchronizer flops)"
+verdict scan_flops $problems "($scan_flops scan flops, $other_flops reset synchronizer flops, scan_en through up to $longest_chain buffers)"
 
 # ROUTING LAYERS
 set problems {}

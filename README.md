@@ -17,9 +17,10 @@ target-cache columns at the south end of the centre, logic channels between them
 ## Status
 
 The block is at its trial netlist: specification, full-size RTL, testbench,
-constraints and the flow through placement. It is **not signed off**. The figures
-below come from commit 92381a0 (run r02 for the layout, and the `signoff` runs of
-commit f99d1e4 for the bench and mutants), unless a row says otherwise.
+constraints, the flow through placement and a first clock tree. It is **not
+signed off**. Each figure below names its run; `runs/table.rst` gives the commit
+of every run (92381a0 for placement run r02, 1731cf5 for clock-tree run r04e, and
+f99d1e4 for the bench, coverage and mutants).
 
 Closed:
 
@@ -49,6 +50,8 @@ Open:
   the placed netlist.
 - RTL freeze has not been declared.
 - IR drop has not been analysed.
+- The placer buffers `scan_en` as a chain of about 65 buffers, not a tree. It
+  meets its 5 ns bound, but a tree is still to be built.
 - The locked planned size of 96,000 cells is twice the requirements' 48,000. This
   is listed in `signoff/pending` (`limits_cells`).
 

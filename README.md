@@ -20,7 +20,8 @@ The block is at its trial netlist: specification, full-size RTL, testbench,
 constraints, the flow through placement and a first clock tree. It is **not
 signed off**. Each figure below names its run; `runs/table.rst` gives the commit
 of every run (92381a0 for placement run r02, 1731cf5 for clock-tree run r04e, and
-f99d1e4 for the bench, coverage and mutants).
+f99d1e4 for the bench, coverage and mutants). `.ci/run` from a clean clone of
+4f55525 passed all 15 checks in 15 minutes.
 
 Closed:
 
@@ -50,8 +51,9 @@ Open:
   the placed netlist.
 - RTL freeze has not been declared.
 - IR drop has not been analysed.
-- The placer buffers `scan_en` as a chain of about 65 buffers, not a tree. It
-  meets its 5 ns bound, but a tree is still to be built.
+- The placer buffers `scan_en` as a chain, not a tree (65 buffers deep in one
+  placement, 10 in another). It meets its 5 ns bound, but a tree is still to be
+  built.
 - The locked planned size of 96,000 cells is twice the requirements' 48,000. This
   is listed in `signoff/pending` (`limits_cells`).
 

@@ -23,14 +23,15 @@ ci:
 	scripts/ci_checks
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off in both modes, the project's own
-# checks on the final views and the hand-off views. Each part always runs,
-# and the target fails if any does.
+# Every stage to GDS, the hand-off views, the whole sign-off in both modes and
+# the project's own checks on the final views. The views come first, so that
+# sign-off compares the committed ones with them. Each part always runs, and
+# the target fails if any does.
 signoff: gds
 	@status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff --record || status=1; \
 	scripts/final_checks || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status
 
 final-checks: gds

@@ -98,7 +98,9 @@ set clock_wire_layer M5
 set clock_name clk
 set ring_clock_name ring_clk
 set sram_clock_pin clk
-set clock_macro_buffer BUFx12_ASAP7_75t_$primary_vt
+# BUFx12 into the 25 fF macro clock pin made a target macro the latest sink
+# in run r15. BUFx24 takes it 1.5 ps earlier at SS on the tree's estimate.
+set clock_macro_buffer BUFx24_ASAP7_75t_$primary_vt
 set clock_macro_offset 3.0
 set clock_gate_cell ICGx5_ASAP7_75t_$primary_vt
 set clock_group_buffer BUFx6f_ASAP7_75t_$primary_vt

@@ -1,35 +1,465 @@
 Integration notes
 =================
 
-These notes are for the front-end assembly that places 96 copies of ``itp``.
-They collect what the neighbouring blocks must do. The interface document
-specifies the behaviour in full.
+``itp`` is the indirect branch target predictor of one core, and the front-end
+assembly places 96 copies of it, one for each core. It is one flat hard block
+in ASAP7 at 850 MHz, with 14 weight-table macros and 8 target-cache macros
+inside. We hand over its GDS, an abstract LEF, Liberty timing models,
+the netlist, parasitics, the constraints of both modes and the pin order. The
+behaviour at the ports is specified in full in Interface of the itp block. These notes
+collect what the parent must do to place, feed, clock and connect the block.
 
-Placement and pins
-------------------
+The block is not signed off yet. Run r15 ended with SIGNOFF FAIL on one
+corner-spacing marker on M3 that the ECO stage left, and its clock report
+read 82.6 ps of ``clk`` skew at SS against the 80 ps limit. Run r15 made no
+hand-off views, so the last views were those of run r11. Figures below name
+the run or the committed file they come from.
 
-- The block is a 3:2 rectangle. Its pin order is ``constraints/itp.pin_order``,
-  which the floorplan reads, so the file is also the hand-off pin order.
-- Request and prediction pins are on the south edge, centred on ``clk``, facing
-  fetch and the instruction cache.
-- Resolve and squash pins are on the east edge, inside the 28 um band at its
-  south end, facing the branch unit.
-- Ring and scan pins are on the north edge, on the way to the next ring hop.
-- Supply pins are the M9 straps. M8 and M9 carry only power, and signals of the
-  block stay on M1 to M7.
+Outline and placement
+---------------------
 
-Clocks and resets
------------------
+The outline was frozen at RTL freeze (run r08), because the parent reserves
+one footprint for the block. The floorplan script takes it from the settings
+in ``flow/setup.tcl`` and no longer sizes it from each netlist.
 
-- ``clk`` is 1,176 ps, and its insertion delay inside the block is capped at
-  350 ps. Fetch and decode meet the same cap, so the port budgets carry no skew
-  term.
-- ``ring_clk`` is 10 ns and asynchronous to ``clk``.
-- ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and act on their
-  own domain alone. Either may be asserted at any time. After ``rst_n`` rises,
-  ``req_ready`` rises within 300 cycles, once the memories are cleared and the
-  configuration has been copied from the ring domain. While the ring domain is
-  held in reset, no copy arrives, so the core waits.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 233.82 x 156.60 um (36,616 um2), origin at its lower-left corner
+     - ``flow/setup.tcl`` (core plus margin), die-area goal met in run r15
+   * - Core
+     - 231.66 x 154.44 um (572 rows by 4,290 sites), lower-left corner at
+       (1.08, 1.08) um
+     - ``flow/setup.tcl``, run r08
+   * - Margin between core and die
+     - 1.08 um on every side
+     - ``flow/setup.tcl``
+   * - Starting utilization
+     - 50.02%
+     - run r15
+   * - Orientation
+     - R0 only
+     - abstract written by ``flow/handoff.tcl``
+   * - Placement grid of the origin
+     - x on a multiple of 0.24 um, y on a multiple of 0.048 um
+     - derived below
+   * - Abutment
+     - none on the south, east and north edges
+     - pin shapes reach the die edge there
+   * - Halo
+     - not yet set
+     -
+
+- Place every copy R0. The abstract declares no symmetry, the pin edges face
+  fetch, the branch unit and the ring as the data flow needs, and the supply
+  straps are not symmetric about the block's middle. No run has checked a
+  mirrored or rotated copy.
+- The pins sit on the 0.048 um M4 and M5 track grid (offset 0.012 um) and the
+  M9 straps on the 0.080 um M9 track grid (offset 0.116 um), both counted
+  from the block's origin. With the ASAP7 platform's track offsets in the
+  parent, an origin on the grid above keeps both on the parent's tracks.
+- Signal pins lie on the die edge on the south, east and north sides, so a
+  copy or another block must not abut those edges. The west edge has no pins
+  and only the 1.08 um margin, but no run has checked two copies placed
+  against it. A halo for the parent has not been set or measured.
+
+Pins
+----
+
+``constraints/itp.pin_order`` is the pin order. The floorplan reads it, so the
+same file is the hand-off pin order. Buses run from bit 0 upward, west to east
+on the south and north edges and south to north on the east edge. Every pin is
+a 0.024 by 0.192 um shape on the die edge. Positions are pin centres in um
+from the die origin, as ``flow/floorplan.tcl`` places them from the pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Pins
+     - Span (um)
+     - Groups in order
+   * - South
+     - M5
+     - 0.864
+     - 103
+     - x 74.556 to 162.684
+     - ``req_pc[45:0]``, ``req_valid``, ``req_ready``, ``rst_n``, ``clk``
+       (at x 116.892, the middle of the edge), ``pred_valid``, ``pred_hit``,
+       ``pred_low_margin``, ``pred_id[3:0]``, ``pred_target[45:0]``
+   * - East
+     - M4
+     - 0.288
+     - 59
+     - y 1.068 to 17.772
+     - ``squash_valid``, ``squash_id[3:0]``, ``squash_next``,
+       ``rslv_ready``, ``rslv_valid``, ``rslv_id[3:0]``,
+       ``rslv_mispredict``, ``rslv_target[45:0]``
+   * - North
+     - M5
+     - 0.960
+     - 37
+     - x 98.652 to 133.212
+     - ``scan_en``, ``scan_in[8:0]``, ``ring_rst_n``, ``ring_in[7:0]``,
+       ``ring_clk`` (at x 116.892), ``ring_out[7:0]``, ``scan_out[8:0]``
+   * - West
+     -
+     -
+     - 0
+     -
+     -
+
+The 199 signal pins are joined by the supply pins ``VDD`` and ``VSS``, which
+are the M9 straps (see Supplies).
+
+- Request and prediction face fetch and the instruction cache.
+- Resolve and squash face the branch unit. They end 17.8 um above the die's
+  south edge, inside the band that the block keeps free of macros for east to
+  west traffic. As ``flow/floorplan.tcl`` places them, the target-cache
+  macros stand 21.1 um and the outer weight columns 28.6 um above that edge.
+- Ring and scan face the next block of the ring.
+
+Every input is registered at the block edge, except the resets and the scan
+ports, and every output comes from a flop through at most one gate.
+
+Routing over the block
+----------------------
+
+Signals of the block stay on M1 to M7. Its grid uses M1 and M2 rails, straps
+on M5 to M7, and its own VDD and VSS straps on M8 (horizontal, 7 for each
+net) and M9 (vertical, 11 for each net). M8 and M9 therefore carry power only.
+
+The abstract written by ``flow/handoff.tcl`` blocks M1 to M7 over the whole
+die, so the parent routes no signal through the block. On M8 it blocks only
+the block's own straps, and on M9 it has no obstruction, only the supply
+straps as pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In the abstract
+     - The parent may route
+   * - M1 to M7
+     - obstruction over the whole die, x 0 to 233.82 um and y 0 to 156.60 um
+     - nothing
+   * - M8
+     - obstruction on each of the block's 14 straps
+     - power, between the block's straps
+   * - M9
+     - the 22 supply straps as pin shapes of ``VDD`` and ``VSS``
+     - power, laid over the pin shapes of the same net or between the straps
+
+Supplies
+--------
+
+The supply pins are the block's M9 straps. They are vertical, 1.6 um wide,
+1.2 um apart within a pair and 21.6 um from pair to pair, and run from y 1.071
+to 155.529 um. We derived their positions from the settings in
+``flow/setup.tcl`` (``m9_width``, ``m9_spacing``, ``m9_pitch``) and the offset
+in ``flow/power_grid.tcl``. The first strap's centre lies 6.0 um east of the
+core's west edge, at x 7.08 um, and ``-snap_to_grid`` moves it to the nearest
+M9 track at 7.076 um. pdngen puts ``VSS`` first in each pair. An eleventh pair
+ends at 226.676 um, and a twelfth would pass the core's east edge at
+232.74 um. Building the grid of ``flow/power_grid.tcl`` on the frozen outline
+with the installed OpenROAD gives the same straps.
+
+.. list-table:: M9 supply straps, x in um from the die origin
+   :header-rows: 1
+
+   * - Pair
+     - ``VSS``
+     - ``VDD``
+   * - 0
+     - 6.276 to 7.876
+     - 9.076 to 10.676
+   * - 1
+     - 27.876 to 29.476
+     - 30.676 to 32.276
+   * - 2
+     - 49.476 to 51.076
+     - 52.276 to 53.876
+   * - 3
+     - 71.076 to 72.676
+     - 73.876 to 75.476
+   * - 4
+     - 92.676 to 94.276
+     - 95.476 to 97.076
+   * - 5
+     - 114.276 to 115.876
+     - 117.076 to 118.676
+   * - 6
+     - 135.876 to 137.476
+     - 138.676 to 140.276
+   * - 7
+     - 157.476 to 159.076
+     - 160.276 to 161.876
+   * - 8
+     - 179.076 to 180.676
+     - 181.876 to 183.476
+   * - 9
+     - 200.676 to 202.276
+     - 203.476 to 205.076
+   * - 10
+     - 222.276 to 223.876
+     - 225.076 to 226.676
+
+The parent's grid must land on every strap along its whole length, with M9
+straps of the same net laid over the pin shapes. The block's drop was judged
+that way, fed over every M9 strap. Fewer or shorter contacts raise it, and a
+drop from feed points at a bump pitch belongs to the parent's analysis.
+
+The specification allows 2% of the supply per rail. The drops of the block and
+of the parent's grid add, so the parent has only what the block leaves. The
+millivolt figures below are taken at the 0.70 V of the typical corner, at
+which the drop is judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``VSS``
+     - ``VDD``
+     - Source
+   * - Block's own static drop at 99.5 mW (TT, workload, 1.8 mW for each
+       weight macro and 1.1 mW for each target macro)
+     - 1.79% (12.5 mV)
+     - 1.60% (11.2 mV)
+     - run r11
+   * - Limit per rail
+     - 2% (14.0 mV)
+     - 2% (14.0 mV)
+     - ``signoff/itp.limits.toml``
+   * - Left for the parent's grid
+     - 0.21% (1.5 mV)
+     - 0.40% (2.8 mV)
+     - derived
+   * - Workload power of one copy
+     - 99.93 mW, about 143 mA at 0.70 V
+     -
+     - run r15
+   * - Workload power of 96 copies
+     - about 9.6 W, 13.7 A
+     -
+     - derived from run r15
+
+The grid settings have not changed since run r11. Run r15's ``ir`` check
+passed, but its drop figures were not recorded. The macro powers are the
+specification's figures and the SRAMs have a typical view only, so the power
+and drop figures are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Mode ``func``
+     - Mode ``shift``
+     - Sinks
+   * - ``clk``
+     - south, x 116.892 um
+     - 1,176 ps
+     - 10 ns
+     - every core flop, the 22 macro clock pins, clock gates
+   * - ``ring_clk``
+     - north, x 116.892 um
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - ring hop, ring registers, counter shadows, scan chain 8
+
+``clk`` insertion inside the block is capped at 350 ps and its skew at 80 ps.
+Fetch and decode meet the same cap, so the port budgets carry no skew term.
+For the parent's balancing against fetch and decode, run r15 measured the
+following on its extracted routed database, as the late rising arrival from
+the clock pin over every flop and macro clock pin, with the SDC's derates.
+
+.. list-table:: Clock insertion from the pin, run r15 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Latest sink
+     - Earliest sink
+     - Skew
+   * - ``clk``
+     - SS
+     - 326.7
+     - 244.1
+     - 82.6, over the 80 ps limit
+   * - ``clk``
+     - TT
+     - 261.9
+     - 190.4
+     - 71.5
+   * - ``clk``
+     - FF
+     - 224.0
+     - 159.3
+     - 64.7
+   * - ``ring_clk``
+     - SS
+     - 145.7
+     - 130.6
+     - 15.1
+   * - ``ring_clk``
+     - TT, FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+The earliest sinks at TT and FF and for ``ring_clk`` are the latest sink less
+the skew. The latest ``clk`` sink at SS is the clock pin of a target-cache
+macro, whose pin load comes from the typical-only view, so that figure is an
+estimate. The mean insertion, to which the port budgets are referred (see
+Port budgets), was not recorded in run r15.
+
+``ring_clk`` may run at any ratio and phase to ``clk``, because every crossing
+is a handshake through two-flop synchronizers. Timing is closed at 10 ns only.
+
+There are no separate scan clocks. In mode ``shift`` chains 0 to 7 shift on
+``clk`` and chain 8 on ``ring_clk``, both at 10 ns, through the same trees as
+in mission mode.
+
+Port budgets
+------------
+
+Each budget is an input or output delay against the block's own clock, taken
+at the register nearest the mean clock arrival of the block (``at_mean_arrival``
+in the SDC). Every minimum delay is 0 ps. Clock uncertainty is 35 ps for setup
+and 8 ps for hold on both clocks in both modes. The figures come from
+``constraints/func/`` and ``constraints/shift/``. Every input is driven by a
+BUFx2_ASAP7_75t_R and every output is loaded with 5 fF
+(``constraints/common/boundary.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Mode
+     - Clock
+     - Input max (ps)
+     - Output max (ps)
+   * - Request
+     - ``req_valid``, ``req_pc``, ``req_ready``
+     - ``func``
+     - ``clk``
+     - 470
+     - 530
+   * - Prediction
+     - ``pred_*``
+     - ``func``
+     - ``clk``
+     -
+     - 530
+   * - Resolve
+     - ``rslv_*``
+     - ``func``
+     - ``clk``
+     - 645
+     - 530 (``rslv_ready``)
+   * - Squash
+     - ``squash_valid``, ``squash_id``, ``squash_next``
+     - ``func``
+     - ``clk``
+     - 645
+     -
+   * - Ring
+     - ``ring_in``, ``ring_out``
+     - ``func``
+     - ``ring_clk``
+     - 5,000
+     - 5,000
+   * - Scan, chains 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``func``
+     - ``clk``
+     - 588
+     - 588
+   * - Scan, chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``func``
+     - ``ring_clk``
+     - 5,000
+     - 5,000
+   * - Core ports and scan chains 0 to 7
+     - every port above on ``clk``, and ``scan_en``
+     - ``shift``
+     - ``clk``
+     - 5,000
+     - 5,000
+   * - Ring and scan chain 8
+     - ``ring_in``, ``ring_out``, ``scan_in[8]``, ``scan_out[8]``
+     - ``shift``
+     - ``ring_clk``
+     - 5,000
+     - 5,000
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - both
+     - none
+     - 1,176 from the pin to the synchronizer, no hold check
+     -
+
+``scan_en`` is held at 0 by case analysis in mode ``func`` and at 1 in mode
+``shift``, in sign-off and in the hand-off constraints.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous and active low, and each acts on its own domain alone. Each is
+synchronized by two flops in its domain, which assert at once and release on
+the second clock edge after the pin rises. Every other flop clears at a clock
+edge while the synchronized reset is low, so the domain's clock must run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - Pin falls
+     - ``req_ready`` and ``rslv_ready`` fall at once, and ``pred_valid`` is
+       low from the next ``clk`` edge. Records, pipeline, history, counters
+       and the core copy of the configuration are cleared.
+     - ``ring_out`` is 0x00 from the next ``ring_clk`` edge. CONTROL and
+       THRESHOLD return to their reset values.
+   * - While low
+     - No request or resolve is accepted, and squashes are ignored. The ring
+       domain keeps answering, with STATUS showing the core in reset.
+     - Symbols on ``ring_in`` are dropped. The core keeps predicting with its
+       copy of the configuration.
+   * - Pin rises
+     - ``rslv_ready`` rises at the second ``clk`` edge. The memories are
+       cleared in 256 cycles, and ``req_ready`` rises once the configuration
+       has also been copied from the ring domain, within 300 cycles, or
+       within 12 ring cycles plus 12 cycles if that is longer.
+     - Symbols are taken from the third ``ring_clk`` edge. The next transfer
+       carries the reset values of the configuration to the core.
+
+No port accepts a transfer while its domain is in reset. A transfer on a port
+in the cycle in which its reset pin falls may be lost.
+
+- At power-up both resets must be asserted with both clocks running. They
+  may be released in either order, but ``req_ready`` stays low while the ring
+  domain is held in reset, because no configuration copy arrives.
+- A ring reset of one copy drops every symbol that reaches it, so frames that
+  pass through that copy are lost while it lasts.
+- The logic needs no minimum pulse in clock cycles, since the synchronizer
+  holds the reset until the second edge after the pin rises. The electrical
+  minimum pulse at the pins is not yet measured. The testbench applies
+  pulses from one cycle of the domain's clock upward, so we ask the parent
+  for at least one cycle.
 
 Duties of fetch
 ---------------
@@ -48,23 +478,93 @@ Duties of the branch unit
 - Name in ``squash_id`` the oldest allocation to remove, counted among the 16
   allocations before the furthest tail that the block has reached. The branch
   unit sees every accept and every squash, so it can keep that count. An
-  older allocation cannot be named: send the oldest of the window, and the
-  history then keeps a few wrong-path bits, which costs accuracy only.
+  older allocation cannot be named. The branch unit then sends the oldest of
+  the window, and the history keeps a few wrong-path bits, which costs
+  accuracy only.
 - Raise ``squash_next`` to remove only a request accepted at the squash edge,
   when the youngest allocation is the last one to keep.
 
 Register ring
 -------------
 
+``ring_in`` comes from the previous block of the ring and ``ring_out`` goes to
+the next, both on the north edge (``ring_in`` at x 109.212 to 115.932 um,
+``ring_out`` at x 117.852 to 124.572 um). Each carries one 8-bit symbol a
+``ring_clk`` cycle, and every symbol leaves one ring cycle after it arrives.
+The idle symbol is 0x00.
+
 Each hop decrements the hop count of a frame that is not done, and the hop
-that sees 0 serves it. A read returns all four bytes from one copy of the
-register. The register map is in the interface document.
+that sees 0 serves it. The hop count is 5 bits, so a frame can reach at most
+the 32nd hop after the point where it enters the ring. A read returns all four
+bytes from one copy of the register. The frame format and the register map
+are given in Interface of the itp block, section Register ring.
+
+Scan
+----
+
+Every flop except the four reset synchronizer flops is in one of nine chains.
+No chain mixes clocks, so no lockup latch is needed. The chains are stitched
+by location after placement and start and end at the north edge, where their
+ports are. Each ``scan_out`` bit is the inverted output of its chain's last
+flop.
+
+.. list-table:: Chains (lengths from run r11)
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk``
+     - 861 or 862 each
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``ring_clk``
+     - 302
+
+The 7,195 scan flops of run r11 are also the count of run r12. Run r15's
+shift simulation passed through all nine chains of its final netlist, but
+its chain lengths were not recorded.
+
+.. list-table:: Test mode
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``scan_en``
+     - 1 while shifting, 0 in mission mode
+   * - Shift clocks
+     - ``clk`` and ``ring_clk``, 10 ns each
+   * - Clock gates
+     - open while ``scan_en`` is high
+   * - Macros
+     - chip enable and write enable forced low while ``scan_en`` is high
+   * - ``scan_en`` timing
+     - the block buffers ``scan_en`` itself and allows it 5 ns from the pin
+       to every scan flop and clock gate, so it must change at least 5 ns
+       before the next edge of either clock
+   * - Return to mission mode
+     - both resets asserted while ``scan_en`` is still high, and released
+       after it has been low for at least 4 cycles of each clock
+
+The 5 ns bound on ``scan_en`` is the flow's constraint in
+``constraints/itp_func.sdc``. After shift the block starts as from power-up,
+and the core reset's clearing sweep clears every memory.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database into
-``build/handoff/``:
+``make handoff`` writes the views from the final database
+(``build/flow/6_final.odb``) into ``build/handoff/``. It builds the flow
+stages first where their inputs have changed. The abstract, netlist and
+parasitics come from one session of ``flow/handoff.tcl``. Each corner's
+timing model comes from a session of its own (``flow/timing_model.tcl``), and
+each mode's constraints from ``flow/handoff_constraints.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +574,13 @@ Hand-off views
      - Notes
    * - Layout
      - ``itp.gds``
-     - cells and wiring merged; the SRAM macros are empty, since the kit
-       ships them without layout
+     - cells and wiring merged. The SRAM macros are empty, since the kit
+       ships them without layout.
    * - Abstract
      - ``itp.lef``
-     - pins, obstructions on M1 to M7, and every M9 supply strap as a port
-       of ``VDD`` or ``VSS``
+     - signal pins, obstructions on M1 to M7 and on the M8 straps (see
+       Routing over the block), and every M9 supply strap as a port of
+       ``VDD`` or ``VSS``
    * - Netlist
      - ``itp.v``
      - without filler and decap cells
@@ -88,7 +589,8 @@ Hand-off views
      - one extraction, since the kit has a single set of rules
    * - Timing models
      - ``itp_SS.lib``, ``itp_TT.lib``, ``itp_FF.lib``
-     - mission mode, each corner from a session of its own
+     - mode ``func`` only, each corner from a session of its own, with
+       propagated clocks and the extracted parasitics
    * - Constraints
      - ``itp_func.sdc``, ``itp_shift.sdc``
      - as the timer read them, with ``scan_en`` held by case analysis
@@ -97,8 +599,24 @@ Hand-off views
      - the pin sides and order that the floorplan used
 
 The timing models are written without the SDC's driving cell on the inputs,
-so the parent's own drivers set the input transition. The SRAMs have a
-typical view only, so macro arcs in the SS and FF models are estimates. Hold
-at the parent should keep a few picoseconds of margin over the block's own
-figure, because flat timing in a parent usually reads hold inside a block
-slightly worse than the block alone does.
+so the parent's own drivers set the input transition. They carry the SDC's
+derates (``constraints/common/derates.sdc``), which are 5% on cells and nets.
+
+The SRAMs have a typical view only. Every corner loads the same typical
+Liberty for each macro, and the derates give the macros 10% each way (0.90
+early, 1.10 late) in place of the 5%. Any arc of the model that depends on a
+macro is therefore an estimate. Because every data input is registered at the
+edge and every output leaves a flop, the port arcs pass through no macro. The
+figures that do rest on the macros' view are the block's internal slack (setup
++10.9 ps and hold +5.7 ps, run r15), the latest ``clk`` sink at SS, and the
+power and IR drop figures.
+
+Not yet measured
+----------------
+
+- A halo for the parent, and abutment of two copies at the west edge.
+- The electrical minimum pulse width of ``rst_n`` and ``ring_rst_n``.
+- The mean ``clk`` insertion to which the port budgets refer, at every corner.
+- ``ring_clk`` insertion and skew at TT and FF.
+- The static drop of the run r15 layout, and scan chain lengths of run r15.
+- Hand-off views of the current design, since run r15 made none.

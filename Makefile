@@ -5,7 +5,7 @@ THREADS ?= 8
 
 include flow/flow.mk
 
-.PHONY: lint bench mutants function early ci signoff final-checks
+.PHONY: lint bench mutants function early ci signoff final-checks timing-model-check
 
 lint:
 	scripts/lint_rtl
@@ -23,16 +23,20 @@ ci:
 	scripts/ci_checks
 
 # SIGN-OFF
-# Every stage to GDS, the hand-off views, the whole sign-off in both modes and
-# the project's own checks on the final views. The views come first, so that
-# sign-off compares the committed ones with them. Each part always runs, and
-# the target fails if any does.
+# Every stage to GDS, the hand-off views, their timing models against the flat
+# block, the whole sign-off in both modes and the project's own checks on the
+# final views. The views come first, so that sign-off compares the committed
+# ones with them. Each part always runs, and the target fails if any does.
 signoff: gds
 	@status=0; \
 	$(MAKE) handoff || status=1; \
+	scripts/check_timing_model || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff --record || status=1; \
 	scripts/final_checks || status=1; \
 	exit $$status
 
 final-checks: gds
 	scripts/final_checks
+
+timing-model-check: handoff
+	scripts/check_timing_model

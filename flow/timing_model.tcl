@@ -13,13 +13,18 @@ set ::clock_tree_built 1
 # analysis, not left free as in the flow.
 unset ::flow_scan_free
 
-# The parent drives each port itself. write_timing_model would fold the
-# SDC's driving cell into every arc, so it is left out here.
+# The parent drives and loads each port itself. write_timing_model would
+# fold the SDC's driving cell into every input arc and count the SDC's output
+# load again on top of the parent's, so both are left out here.
 rename set_driving_cell handoff_set_driving_cell
+rename set_load handoff_set_load
 proc set_driving_cell {args} {}
+proc set_load {args} {}
 read_constraints $::env(FLOW_SDC)
 rename set_driving_cell {}
+rename set_load {}
 rename handoff_set_driving_cell set_driving_cell
+rename handoff_set_load set_load
 set_propagated_clock [all_clocks]
 
 read_spef $handoff_dir/itp.spef

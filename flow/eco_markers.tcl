@@ -6,11 +6,14 @@
 # the router's checker over the touched nets' area, on the database as merged
 # (before extraction drops the router's patches).
 #
-# A bare check reports false markers at the edges of its own tiles: on a
-# routed test block with no marker it gave five, and none of them came back
-# when each was checked in a box of its own. Every marker is therefore checked
-# again in a box centred on it, and only those found again are counted and
-# written for the next round.
+# A bare check reports false markers at the edges of its own tiles. On the
+# routed block of run r16, which the router had finished with no marker, a
+# check of the whole block gave 200, all within 0.04 um of a line of the
+# checker's tile grid, and a box of 6 um round each found every one again.
+# The block is therefore checked once before any repair (the baseline), and a
+# round counts only the markers that the baseline does not hold. Those are
+# checked again in a box centred on each, which on a small routed test block
+# cleared five more.
 
 # Reads a marker file of the router's checker into a list of
 # {type sources layer x1 y1 x2 y2}, in um. A marker that does not parse stops
@@ -56,9 +59,44 @@ proc check_box {box file} {
   return [read_markers $file]
 }
 
-# Checks the area of the named nets and returns the markers found again in a
-# box of their own. The raw markers go to RAW, the confirmed ones to FILE.
-proc check_eco_markers {names margin confirm_span confirm_limit file raw} {
+# Writes the baseline markers of the whole die. A marker that the router
+# itself reported is real and stays out of the baseline.
+proc check_baseline {file route_markers} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set found [check_box [list [expr {[$die xMin] / double($unit)}] [expr {[$die yMin] / double($unit)}] \
+    [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]] $file]
+  set real [read_markers $route_markers]
+  set markers {}
+  foreach marker $found {
+    lassign $marker - - layer x1 y1 x2 y2
+    set routed 0
+    foreach other $real {
+      lassign $other - - layer2 ax1 ay1 ax2 ay2
+      if {$layer eq $layer2 && $ax1 <= $x2 + 0.01 && $ax2 >= $x1 - 0.01 && $ay1 <= $y2 + 0.01 && $ay2 >= $y1 - 0.01} {
+        set routed 1
+        break
+      }
+    }
+    if {!$routed} { lappend markers $marker }
+  }
+  write_markers $file $markers
+  utl::info FLW 127 "baseline: [llength $found] markers on the whole die, [llength $markers] kept"
+  return $markers
+}
+
+proc same_marker {first second} {
+  lassign $first type - layer x1 y1 x2 y2
+  lassign $second type2 - layer2 bx1 by1 bx2 by2
+  return [expr {$type eq $type2 && $layer eq $layer2 && abs($x1 - $bx1) < 0.001 && abs($y1 - $by1) < 0.001 &&
+    abs($x2 - $bx2) < 0.001 && abs($y2 - $by2) < 0.001}]
+}
+
+# Checks the area of the named nets and returns the markers that the baseline
+# does not hold and that are found again in a box of their own. The raw
+# markers go to RAW, the confirmed ones to FILE.
+proc check_eco_markers {names margin confirm_span confirm_limit file raw baseline} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set xs {}
@@ -81,8 +119,21 @@ proc check_eco_markers {names margin confirm_span confirm_limit file raw} {
     [expr {[tcl::mathfunc::min {*}$ys] / double($unit) - $margin}] \
     [expr {[tcl::mathfunc::max {*}$xs] / double($unit) + $margin}] \
     [expr {[tcl::mathfunc::max {*}$ys] / double($unit) + $margin}]]
-  set markers [check_box $area $raw]
-  utl::info FLW 124 [format "checker over %.1f %.1f %.1f %.1f um: %d markers" {*}$area [llength $markers]]
+  set found [check_box $area $raw]
+  set known [read_markers $baseline]
+  set markers {}
+  foreach marker $found {
+    set new 1
+    foreach old $known {
+      if {[same_marker $marker $old]} {
+        set new 0
+        break
+      }
+    }
+    if {$new} { lappend markers $marker }
+  }
+  utl::info FLW 124 [format "checker over %.1f %.1f %.1f %.1f um: %d markers, %d of them not in the baseline" \
+    {*}$area [llength $found] [llength $markers]]
   if {[llength $markers] > $confirm_limit} {
     utl::warn FLW 125 "[llength $markers] markers are more than $confirm_limit: all are counted"
     write_markers $file $markers

@@ -9,6 +9,11 @@ read_stage_database $flow_dir/6_3_eco.odb $route_corners
 # checks the merged block over the rerouted nets' area (flow/eco_markers.tcl),
 # in the mission-mode session, before extraction drops the router's patches.
 set marker_file [report_file [expr {$round == 0 ? "route_drc.rpt" : "eco_round${round}_check.rpt"}]]
+set baseline_file [report_file eco_baseline.rpt]
+if {$round == 0 && $mode eq "func"} {
+  source flow/eco_markers.tcl
+  check_baseline $baseline_file $marker_file
+}
 if {$round > 0 && $mode eq "func"} {
   source flow/eco_markers.tcl
   set handle [open [report_file eco_round$round.nets]]
@@ -16,7 +21,7 @@ if {$round > 0 && $mode eq "func"} {
   close $handle
   if {[llength $names]} {
     check_eco_markers $names $eco_check_margin $eco_check_span $eco_check_limit \
-      $marker_file [report_file eco_round${round}_check_raw.rpt]
+      $marker_file [report_file eco_round${round}_check_raw.rpt] $baseline_file
   } else {
     # A round that rerouted nothing keeps the markers of the round before.
     file copy -force [report_file [expr {$round == 1 ? "route_drc.rpt" : "eco_round[expr {$round - 1}]_check.rpt"}]] $marker_file

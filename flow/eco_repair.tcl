@@ -36,6 +36,10 @@ foreach name [lsort -unique $endpoints] {
   if {[get_property $pin slack_max] < $eco_hold_delay_setup} continue
   dict set hold_pins $name [list $pin [get_property $pin slack_min]]
 }
+# Incremental global routing starts ahead of the delay cells. Started after
+# them, it gave no guide to the nets between delay cells that legalization
+# left in place, and the router left three of them open in run r16.
+global_route -start_incremental
 dict for {name item} $hold_pins {
   lassign $item pin slack
   set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $eco_hold_delay_step)))}]
@@ -50,7 +54,6 @@ dict for {name item} $hold_pins {
 utl::info FLW 92 "ECO round $round: $delay_cells delay cells at [dict size $hold_pins] hold endpoints"
 
 # REPAIR
-global_route -start_incremental
 repair_design
 if {[worst_slack -max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin

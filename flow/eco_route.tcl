@@ -70,6 +70,18 @@ if {$step eq "merge"} {
     incr merged
   }
   utl::info FLW 94 "$merged routed nets merged from $routes_file"
+
+  # A touched net with two pins or more must have come back with a wire.
+  set open_nets {}
+  foreach name $names {
+    set net [find_net $block $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend open_nets [$net getName]
+    }
+  }
+  if {[llength $open_nets]} {
+    utl::error FLW 96 "[llength $open_nets] touched nets have no wire after the window route: [lrange $open_nets 0 9]"
+  }
   write_db $flow_dir/6_3_eco.odb
   exit
 }

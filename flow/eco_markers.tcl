@@ -8,8 +8,8 @@
 #
 # A bare check reports false markers at the edges of its own tiles. On the
 # routed block of run r16, which the router had finished with no marker, a
-# check of the whole block gave 200, all within 0.04 um of a line of the
-# checker's tile grid, and a box of 6 um round each found every one again.
+# check of the whole block gave 200, most of them on the checker's tile
+# edges, and a box of 6 um round each found every one again.
 # The block is therefore checked once before any repair (the baseline), and a
 # round counts only the markers that the baseline does not hold. Those are
 # checked again in a box centred on each, which on a small routed test block

@@ -275,3 +275,14 @@ marker count.
      - 1
      - 5,929.9 (routed)
      - r15_two_clean_clones
+   * - r16
+     - fbc5f62, two clean clones
+     - 14
+     - sign-off, SIGNOFF FAIL (routing, drc, lvs, parasitics: three open ECO nets and 23 markers)
+     - +6.3 (sign-off)
+     - 0.0
+     - +7.9 (FF, sign-off)
+     - 0
+     - 23
+     - 5,912.0 (routed)
+     - r16_two_clean_clones

@@ -9,11 +9,9 @@ the netlist, parasitics, the constraints of both modes and the pin order. The
 behaviour at the ports is specified in full in Interface of the itp block. These notes
 collect what the parent must do to place, feed, clock and connect the block.
 
-The block is not signed off yet. Run r15 ended with SIGNOFF FAIL on one
-corner-spacing marker on M3 that the ECO stage left, and its clock report
-read 82.6 ps of ``clk`` skew at SS against the 80 ps limit. Run r15 made no
-hand-off views, so the last views were those of run r11. Figures below name
-the run or the committed file they come from.
+The block is not signed off yet. Run r16 ended with SIGNOFF FAIL on the ECO
+stage's routing, so no hand-off views are committed. Figures below name the
+run or the committed file they come from.
 
 Outline and placement
 ---------------------
@@ -249,8 +247,8 @@ which the drop is judged.
      -
      - derived from run r15
 
-The grid settings have not changed since run r11. Run r15's ``ir`` check
-passed, but its drop figures were not recorded. The macro powers are the
+The grid settings have not changed since run r11. Run r16's ``ir`` check
+gave 1.79% (12.5 mV) at 100.0 mW, its worst rail, which matches run r11. The macro powers are the
 specification's figures and the SRAMs have a typical view only, so the power
 and drop figures are estimates.
 
@@ -278,49 +276,60 @@ Clocks
 
 ``clk`` insertion inside the block is capped at 350 ps and its skew at 80 ps.
 Fetch and decode meet the same cap, so the port budgets carry no skew term.
-For the parent's balancing against fetch and decode, run r15 measured the
+For the parent's balancing against fetch and decode, run r16 measured the
 following on its extracted routed database, as the late rising arrival from
-the clock pin over every flop and macro clock pin, with the SDC's derates.
+the clock pin over every flop and macro clock pin (6,917 sinks on ``clk``, 22
+of them macro clock pins, and 304 on ``ring_clk``), with the SDC's derates.
 
-.. list-table:: Clock insertion from the pin, run r15 (ps)
+.. list-table:: Clock insertion from the pin, run r16 (ps)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Latest sink
      - Earliest sink
+     - Mean
+     - Latest sink
      - Skew
    * - ``clk``
      - SS
-     - 326.7
-     - 244.1
-     - 82.6, over the 80 ps limit
+     - 244.0
+     - 281.8
+     - 311.1
+     - 67.0
    * - ``clk``
      - TT
-     - 261.9
-     - 190.4
-     - 71.5
+     - 189.9
+     - 221.9
+     - 246.4
+     - 56.5
    * - ``clk``
      - FF
-     - 224.0
-     - 159.3
-     - 64.7
+     - 158.5
+     - 187.5
+     - 209.0
+     - 50.5
    * - ``ring_clk``
      - SS
-     - 145.7
-     - 130.6
-     - 15.1
+     - 129.9
+     - 139.9
+     - 144.8
+     - 14.9
    * - ``ring_clk``
-     - TT, FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - TT
+     - 93.2
+     - 101.3
+     - 105.7
+     - 12.5
+   * - ``ring_clk``
+     - FF
+     - 72.5
+     - 79.5
+     - 83.8
+     - 11.3
 
-The earliest sinks at TT and FF and for ``ring_clk`` are the latest sink less
-the skew. The latest ``clk`` sink at SS is the clock pin of a target-cache
-macro, whose pin load comes from the typical-only view, so that figure is an
-estimate. The mean insertion, to which the port budgets are referred (see
-Port budgets), was not recorded in run r15.
+The earliest ``clk`` sink is a read-stage flop and the latest a record-table
+flop at every corner. The macro clock pins' arrival rests on the macros'
+typical-only view.
 
 ``ring_clk`` may run at any ratio and phase to ``clk``, because every crossing
 is a handshake through two-flop synchronizers. Timing is closed at 10 ns only.
@@ -527,7 +536,7 @@ flop.
      - ``ring_clk``
      - 302
 
-The 7,195 scan flops of run r11 are also the count of run r12. Run r15's
+The 7,195 scan flops of run r11 are also the count of run r12. Run r16's
 shift simulation passed through all nine chains of its final netlist, but
 its chain lengths were not recorded.
 
@@ -608,7 +617,7 @@ early, 1.10 late) in place of the 5%. Any arc of the model that depends on a
 macro is therefore an estimate. Because every data input is registered at the
 edge and every output leaves a flop, the port arcs pass through no macro. The
 figures that do rest on the macros' view are the block's internal slack (setup
-+10.9 ps and hold +5.7 ps, run r15), the latest ``clk`` sink at SS, and the
++6.3 ps and hold +7.9 ps, run r16), the macro clock pins' arrival, and the
 power and IR drop figures.
 
 Not yet measured
@@ -616,7 +625,5 @@ Not yet measured
 
 - A halo for the parent, and abutment of two copies at the west edge.
 - The electrical minimum pulse width of ``rst_n`` and ``ring_rst_n``.
-- The mean ``clk`` insertion to which the port budgets refer, at every corner.
-- ``ring_clk`` insertion and skew at TT and FF.
-- The static drop of the run r15 layout, and scan chain lengths of run r15.
-- Hand-off views of the current design, since run r15 made none.
+- Scan chain lengths of runs after r11.
+- Committed hand-off views; run r16 ended with SIGNOFF FAIL.

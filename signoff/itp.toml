@@ -24,6 +24,20 @@ model = ["model/sram/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["model/sram/fakeram7_128x64.sv"]
 
+# The committed hand-off views must equal the ones that make handoff has
+# just written from the final database.
+[[rebuilt]]
+committed = "handoff/itp.lef"
+built = "build/handoff/itp.lef"
+
+[[rebuilt]]
+committed = "handoff/itp_*.lib"
+built = "build/handoff/itp_*.lib"
+
+[[rebuilt]]
+committed = "handoff/itp.pin_order"
+built = "build/handoff/itp.pin_order"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

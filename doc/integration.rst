@@ -607,9 +607,20 @@ each mode's constraints from ``flow/handoff_constraints.tcl``.
      - ``itp.pin_order``
      - the pin sides and order that the floorplan used
 
-The timing models are written without the SDC's driving cell on the inputs,
-so the parent's own drivers set the input transition. They carry the SDC's
-derates (``constraints/common/derates.sdc``), which are 5% on cells and nets.
+The timing models are written without the SDC's driving cell on the inputs
+and without its output load, so the parent's own drivers and loads set the
+port transitions and delays. The SDC's derates
+(``constraints/common/derates.sdc``) are 5% on cells and nets.
+
+The models do not carry the block's on-chip variation. ``write_timing_model``
+sets the SDC's derates aside, so against the flat block with its derates
+(``scripts/check_timing_model``, run r16e) the models' setup and hold
+requirements are up to 35 ps (SS), 24 ps (TT) and 18 ps (FF) optimistic, and
+their clock insertion up to 15 ps short at SS. Each output has one
+clock-to-output arc, the late one, which agrees with the block within 0.62 ps.
+The early arrival at an output is therefore overstated by up to 192 ps at SS
+and 91 ps at FF, and hold at the parent's receiving registers must be timed
+with the flat netlist and SPEF, not with the models.
 
 The SRAMs have a typical view only. Every corner loads the same typical
 Liberty for each macro, and the derates give the macros 10% each way (0.90
@@ -626,4 +637,5 @@ Not yet measured
 - A halo for the parent, and abutment of two copies at the west edge.
 - The electrical minimum pulse width of ``rst_n`` and ``ring_rst_n``.
 - Scan chain lengths of runs after r11.
-- Committed hand-off views; run r16 ended with SIGNOFF FAIL.
+- Hand-off views of a signed-off build. The views under ``handoff/`` come
+  from run r16e, which did not pass sign-off.

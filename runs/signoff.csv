@@ -2,16 +2,16 @@ name,figure,value
 itp,bench_cycles,4141
 itp,bench_latency_cycles,5
 itp,bench_lookup_rate_pct,100
-itp,cell_area_um2,5929.92
+itp,cell_area_um2,5912.03
 itp,core_area_um2,35777.6
 itp,die_area_um2,36616.2
 itp,excepted_endpoints,972
 itp,exceptions,10
-itp,hold_slack_ns,0.005665
+itp,hold_slack_ns,0.007578
 itp,max_delays_ns,1.176
 itp,period_ns,1.176
-itp,power_mw,99.9297
-itp,setup_slack_ns,0.010894
+itp,power_mw,100.02
+itp,setup_slack_ns,0.00639
 itp,synth_cells,36081
 itp,timed_endpoints,33148
-itp,wire_length_um,354434
+itp,wire_length_um,351431

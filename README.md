@@ -28,9 +28,14 @@ cells and 23 spacing markers). Every project check passed, the clock report
 included: `clk` insertion 311.1 ps and skew 67.0 ps at SS, extracted. The
 last SIGNOFF PASS was r11 at 4c68cb9 (`runs/r11_clean_build.rst`).
 
-09432c7 fixes the ECO stage's opens and its false markers. Its rerun on r16's
-routed database is recorded in `runs/r16e_eco_rerun.rst`; no clean clone of
-it has run to the end.
+09432c7 fixes the ECO stage's opens and its false markers. Run r16e
+(`runs/r16e_eco_rerun.rst`) ran that ECO stage on r16's routed database, then
+the hand-off views and sign-off (`make signoff THREADS=12` from the final
+stage): **SIGNOFF FAIL**, 26 checks passed, and `routing` and `drc` failed on
+two corner-spacing markers of the ECO window route, the same two that the
+stage's own check reported. Both now stand in `signoff/pending`. The
+figures in `runs/signoff.csv` are r16e's. No clean clone of 09432c7 or later
+has run to the end.
 
 Sign-off of r16 (both clones):
 
@@ -52,7 +57,7 @@ The project's own checks of r16 (both clones):
 | utilization, outline, pin sides, macro orientation | PASS |
 | four-state reset check on the final netlist | PASS |
 | scan shift through all nine chains of the final netlist | PASS |
-| timing models against the flat block (`scripts/check_timing_model`, added after r16, run on r16a's database with models rewritten by 934f9da's script) | FAIL: clock to output (late) agrees within 0.62 ps; setup and hold requirements and clock insertion differ by up to 35 ps, and early clock to output by up to 193 ps (see Open) |
+| timing models against the flat block (`scripts/check_timing_model`, added after r16; run in r16e) | FAIL: clock to output (late) agrees within 0.62 ps; setup and hold requirements and clock insertion differ by up to 35 ps, and early clock to output by up to 192 ps (see Open) |
 
 CI (`.ci/run`, 3 threads, beside the two r16 clones) on a clean clone of
 934f9da passed 24 checks and failed none, in 26 min 43 s.
@@ -80,23 +85,33 @@ Closed:
 - Nine scan chains, reordered at the tree stage by clock group (r14), checked
   by a shift simulation through every chain.
 - Integration notes (`doc/integration.rst`) on outline, pins, routing over
-  the block, supplies, clocks, port budgets, resets, scan and the ring.
+  the block, supplies, clocks, port budgets, resets, scan, the ring and the
+  hand-off views.
+- Hand-off views written by `make handoff`, keyed on content like the
+  stages: the abstract blocks M1 to M7 over the die and M8 under the block's
+  own straps and carries the M9 straps as supply pins; the timing models
+  leave out the SDC's driving cells and output loads.
 
 Open:
 
 - The ECO stage is not proven. In r16 it mended hold from -11.6 to +5.4 ps
   in its first round, but left three delay-cell nets open and spent two more
   rounds on 200 false markers of the router's checker, leaving 23 real ones.
-  After the fixes of 09432c7 its rerun on r16's database
-  (`runs/r16e_eco_rerun.rst`) routes every net and counts only new markers,
-  but the window route still leaves a corner-spacing marker against a held
-  neighbour, which moves from round to round instead of clearing.
+  With the fixes of 09432c7 (r16e) every net is routed and the stage's check
+  agrees with sign-off's routing check, but the window route leaves a
+  corner-spacing marker against a neighbour that it holds as special
+  wiring; routing both nets again moves the marker and does not clear it, so
+  r16e ends with two (`signoff/pending`). The stage took 31 minutes at 3
+  threads.
 - The timing models do not match the flat block: `write_timing_model` sets
   the SDC's derates aside, so setup and hold requirements and clock insertion
   are up to 35 ps optimistic at SS, and it writes one clock-to-output arc per
   output (the late one), so early clock to output is overstated by up to
-  193 ps and the parent's hold at the outputs reads optimistic. No views are
-  committed under `handoff/` yet, so sign-off has no `[[rebuilt]]` entry.
+  192 ps and the parent's hold at the outputs reads optimistic
+  (`doc/integration.rst` says so).
+- The hand-off views under `handoff/` (abstract, three timing models, pin
+  order) come from r16e, which is not signed off; sign-off's `rebuilt` check
+  compares them with every build's views and passed in r16e.
 - The IR-drop limit gives the block the whole 2% per rail, but the
   specification shares it between the levels of a hierarchy. The block uses
   1.79% on VSS and 1.60% on VDD (r16, r11), leaving 0.21% and 0.40% for the
@@ -110,7 +125,8 @@ Open:
   repair times only the `func` mode's paths for its delay cells; SRAM timing
   and power rest on typical-only models, so those figures are estimates.
 - CI takes 27 minutes against the 20 aimed at.
-- Release 1.0 waits for a signed-off build.
+- Release 1.0 and the plan's record of what was built wait for a signed-off
+  build.
 
 ## Targets
 

@@ -286,3 +286,14 @@ marker count.
      - 23
      - 5,912.0 (routed)
      - r16_two_clean_clones
+   * - r16e
+     - 09432c7 ECO stage on r16's routed database
+     - 14
+     - sign-off, SIGNOFF FAIL (routing and drc: two corner-spacing markers of the ECO window route)
+     - +6.4 (sign-off)
+     - 0.0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 2
+     - 5,912.0 (routed)
+     - r16e_eco_rerun

@@ -59,8 +59,8 @@ The project's own checks of r16 (both clones):
 | scan shift through all nine chains of the final netlist | PASS |
 | timing models against the flat block (`scripts/check_timing_model`, added after r16; run in r16e) | FAIL: clock to output (late) agrees within 0.62 ps; setup and hold requirements and clock insertion differ by up to 35 ps, and early clock to output by up to 192 ps (see Open) |
 
-CI (`.ci/run`, 3 threads, beside the two r16 clones) on a clean clone of
-934f9da passed 24 checks and failed none, in 26 min 43 s.
+CI (`.ci/run`, 8 threads) on a clean clone of ea1646b passed 24 checks and
+failed none, in 20 min 35 s; the later commits change the run table only.
 
 Closed:
 
@@ -124,7 +124,7 @@ Open:
 - The scan wire grew to about 2,650 um a chain with the reorder; the ECO
   repair times only the `func` mode's paths for its delay cells; SRAM timing
   and power rest on typical-only models, so those figures are estimates.
-- CI takes 27 minutes against the 20 aimed at.
+- CI takes 20 min 35 s at 8 threads, just over the 20 minutes aimed at.
 - Release 1.0 and the plan's record of what was built wait for a signed-off
   build.
 

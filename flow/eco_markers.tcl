@@ -1,10 +1,10 @@
 # ROUTING MARKERS OF AN ECO ROUND
-# The window route holds every neighbour as special wiring, and its router
-# reports markers only for what it sees that way. In run r15 it reported none,
-# while sign-off's routing check found a corner-spacing marker on M3 between a
-# rerouted net and a held neighbour. The merged block is therefore checked by
-# the router's checker over the touched nets' area, on the database as merged
-# (before extraction drops the router's patches).
+# The window route sees only the window, with part of it held as special
+# wiring. In runs r15 and r16e it reported no marker while sign-off's routing
+# check found a corner-spacing marker between a rerouted net and a neighbour
+# held that way. The merged block is therefore checked by the router's checker
+# over the touched nets' area, on the database as merged (before extraction
+# drops the router's patches).
 #
 # A bare check reports false markers at the edges of its own tiles. On the
 # routed block of run r16, which the router had finished with no marker, a

@@ -17,56 +17,81 @@ proc find_net {block name} {
   return $net
 }
 
-# MERGE
-# The routes of the window replace the wires of the touched nets. Each DEF
-# path is encoded again point by point, with its vias and patches.
-if {$step eq "merge"} {
-  set handle [open $routes_file]
+# DEF ROUTES
+# Reads the regular routes of a DEF into a dict from net name to the text of
+# its routing.
+proc read_routes {file} {
+  global block
+  set handle [open $file]
   set text [read $handle]
   close $handle
-  regexp {\nNETS [0-9]+ ;(.*)\nEND NETS} $text -> nets_text
-  set merged 0
+  if {![regexp {\nNETS [0-9]+ ;(.*)\nEND NETS} $text -> nets_text]} {
+    utl::error FLW 128 "no NETS section in $file"
+  }
+  set routes {}
   foreach statement [split $nets_text ";"] {
     if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
     set net [find_net $block $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    if {![regexp {\+ ROUTED (.*)$} $statement -> routing]} continue
-    set rule [$net getNonDefaultRule]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $net]
-    set tokens [regexp -all -inline {\S+} [string map {"(" " ( " ")" " ) "} $routing]]
-    set count [llength $tokens]
-    set x 0
-    set y 0
-    for {set i 0} {$i < $count} {incr i} {
-      set token [lindex $tokens $i]
-      if {$token in {NEW TAPER}} continue
-      if {$token eq "("} {
-        set end [lsearch -start $i $tokens ")"]
-        lassign [lrange $tokens [expr {$i + 1}] [expr {$end - 1}]] point_x point_y extension
-        if {$point_x ne "*"} { set x $point_x }
-        if {$point_y ne "*"} { set y $point_y }
-        if {$extension eq ""} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $extension }
-        set i $end
-      } elseif {$token eq "RECT"} {
-        $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
-        incr i 6
-      } elseif {[set layer [$tech findLayer $token]] ne "NULL" && [$layer getType] eq "ROUTING"} {
-        set tapered [expr {[lindex $tokens [expr {$i + 1}]] eq "TAPER"}]
-        if {$rule ne "NULL" && !$tapered && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
-          $encoder newPath $layer ROUTED $layer_rule
-        } else {
-          $encoder newPath $layer ROUTED
-        }
-      } elseif {[set via [$tech findVia $token]] ne "NULL"} {
-        $encoder addTechVia $via
-      } elseif {[set via [$block findVia $token]] ne "NULL"} {
-        $encoder addVia $via
-      } else {
-        utl::error FLW 93 "$name: cannot read '$token' in $routes_file"
-      }
+    if {[regexp {\+ (?:ROUTED|FIXED) (.*)$} $statement -> routing]} {
+      dict set routes [$net getName] $routing
+    } else {
+      dict set routes [$net getName] ""
     }
-    $encoder end
+  }
+  return $routes
+}
+
+# Encodes a DEF route as the net's wire, point by point, with its vias and
+# patches, under the given wire type.
+proc encode_route {net routing type file} {
+  global block tech
+  set rule [$net getNonDefaultRule]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set tokens [regexp -all -inline {\S+} [string map {"(" " ( " ")" " ) "} $routing]]
+  set count [llength $tokens]
+  set x 0
+  set y 0
+  for {set i 0} {$i < $count} {incr i} {
+    set token [lindex $tokens $i]
+    if {$token in {NEW TAPER}} continue
+    if {$token eq "("} {
+      set end [lsearch -start $i $tokens ")"]
+      lassign [lrange $tokens [expr {$i + 1}] [expr {$end - 1}]] point_x point_y extension
+      if {$point_x ne "*"} { set x $point_x }
+      if {$point_y ne "*"} { set y $point_y }
+      if {$extension eq ""} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $extension }
+      set i $end
+    } elseif {$token eq "RECT"} {
+      $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+      incr i 6
+    } elseif {[set layer [$tech findLayer $token]] ne "NULL" && [$layer getType] eq "ROUTING"} {
+      set tapered [expr {[lindex $tokens [expr {$i + 1}]] eq "TAPER"}]
+      if {$rule ne "NULL" && !$tapered && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+        $encoder newPath $layer $type $layer_rule
+      } else {
+        $encoder newPath $layer $type
+      }
+    } elseif {[set via [$tech findVia $token]] ne "NULL"} {
+      $encoder addTechVia $via
+    } elseif {[set via [$block findVia $token]] ne "NULL"} {
+      $encoder addVia $via
+    } else {
+      utl::error FLW 93 "[$net getName]: cannot read '$token' in $file"
+    }
+  }
+  $encoder end
+}
+
+# MERGE
+# The routes of the window replace the wires of the touched nets.
+if {$step eq "merge"} {
+  set merged 0
+  dict for {name routing} [read_routes $routes_file] {
+    set net [find_net $block $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$routing eq ""} continue
+    encode_route $net $routing ROUTED $routes_file
     incr merged
   }
   utl::info FLW 94 "$merged routed nets merged from $routes_file"
@@ -93,38 +118,97 @@ if {$step eq "merge"} {
 # nets, and the merge step copies their new wires back.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set unit [$block getDbUnitsPerMicron]
-set margin [expr {round($eco_window_margin * $unit)}]
 set tile [expr {round(2.0 * $unit)}]
-set window {}
-foreach name $names {
-  set net [find_net $block $name]
-  set boxes {}
-  foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
-  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-  foreach guide [$net getGuides] { lappend boxes [$guide getBox] }
-  foreach box $boxes {
-    for {set i [expr {([$box xMin] - $margin) / $tile}]} {$i <= ([$box xMax] + $margin) / $tile} {incr i} {
-      for {set j [expr {([$box yMin] - $margin) / $tile}]} {$j <= ([$box yMax] + $margin) / $tile} {incr j} {
-        dict set window $i,$j 1
+
+proc tiles_of {names margin_um} {
+  global block unit tile
+  set margin [expr {round($margin_um * $unit)}]
+  set tiles {}
+  foreach name $names {
+    set net [find_net $block $name]
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    foreach guide [$net getGuides] { lappend boxes [$guide getBox] }
+    foreach box $boxes {
+      for {set i [expr {([$box xMin] - $margin) / $tile}]} {$i <= ([$box xMax] + $margin) / $tile} {incr i} {
+        for {set j [expr {([$box yMin] - $margin) / $tile}]} {$j <= ([$box yMax] + $margin) / $tile} {incr j} {
+          dict set tiles $i,$j 1
+        }
       }
     }
   }
+  return $tiles
 }
-proc in_window {box} {
-  global window tile
+
+proc in_tiles {tiles box} {
+  global tile
   for {set i [expr {[$box xMin] / $tile}]} {$i <= [$box xMax] / $tile} {incr i} {
     for {set j [expr {[$box yMin] / $tile}]} {$j <= [$box yMax] / $tile} {incr j} {
-      if {[dict exists $window $i,$j]} { return 1 }
+      if {[dict exists $tiles $i,$j]} { return 1 }
     }
   }
   return 0
 }
 
-# Nets with a pin or a wire in the window stay. Every net but the touched
-# ones becomes a special net without pins, its wires special wires, so the
-# router sees them as fixed metal and never moves or trims one that the window
-# cuts. The router looks for an access point on every pin of a net (DRT-0300).
-proc hold_wire {net} {
+proc near_tiles {net tiles} {
+  foreach iterm [$net getITerms] {
+    if {[in_tiles $tiles [$iterm getBBox]]} { return 1 }
+  }
+  foreach guide [$net getGuides] {
+    if {[in_tiles $tiles [$guide getBox]]} { return 1 }
+  }
+  return 0
+}
+
+set window [tiles_of $names $eco_window_margin]
+set near [tiles_of $names $eco_fixed_margin]
+
+# HELD NEIGHBOURS
+# Nets with a pin or a wire in the window stay, held so that the router never
+# moves them. Those near the touched nets keep their pins in the window and
+# their wires, written again as FIXED: the router then routes only the touched
+# nets and checks against these as against any route. Held as special wiring,
+# a neighbour hid corner-spacing markers from the router (run r16e: each
+# window route ended clean and the merged block had one against a held net).
+# Nets further off become special nets without pins, which costs the router
+# far less over the whole die. Both are rebuilt from a DEF of the window,
+# which also carries the router's patches that a wire's path shapes leave out.
+proc route_patches {routing} {
+  global tech
+  set tokens [regexp -all -inline {\S+} [string map {"(" " ( " ")" " ) "} $routing]]
+  set count [llength $tokens]
+  set patches {}
+  set layer ""
+  set after_via 0
+  set x 0
+  set y 0
+  for {set i 0} {$i < $count} {incr i} {
+    set token [lindex $tokens $i]
+    if {$token eq "("} {
+      set end [lsearch -start $i $tokens ")"]
+      lassign [lrange $tokens [expr {$i + 1}] [expr {$end - 1}]] point_x point_y
+      if {$point_x ne "*"} { set x $point_x }
+      if {$point_y ne "*"} { set y $point_y }
+      set after_via 0
+      set i $end
+    } elseif {$token eq "RECT"} {
+      if {$after_via || $layer eq ""} { utl::error FLW 129 "a patch without a layer of its own in: $routing" }
+      lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] dx1 dy1 dx2 dy2
+      lappend patches [list $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+      incr i 6
+    } elseif {[set found [$tech findLayer $token]] ne "NULL" && [$found getType] eq "ROUTING"} {
+      set layer $found
+      set after_via 0
+    } elseif {[$tech findVia $token] ne "NULL" || [[ord::get_db_block] findVia $token] ne "NULL"} {
+      set after_via 1
+    }
+  }
+  return $patches
+}
+
+proc hold_special {net patches} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
   set iterator [odb::dbWirePathItr]
@@ -147,17 +231,25 @@ proc hold_wire {net} {
       }
     }
   }
+  foreach patch $patches {
+    lassign $patch layer x1 y1 x2 y2
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+  }
   odb::dbWire_destroy $wire
+  foreach iterm [$net getITerms] { $iterm disconnect }
+  $net clearGuides
+  $net setSpecial
 }
 
 set kept_insts {}
 foreach inst [$block getInsts] {
-  if {[in_window [$inst getBBox]]} { dict set kept_insts [$inst getName] 1 }
+  if {[in_tiles $window [$inst getBBox]]} { dict set kept_insts [$inst getName] 1 }
 }
 set touched {}
 foreach name $names { dict set touched [[find_net $block $name] getName] 1 }
 set removed_nets 0
-set held_nets 0
+set held_near {}
+set held_far {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -165,34 +257,35 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     continue
   }
-  set inside 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $kept_insts [[$iterm getInst] getName]]} {
-      set inside 1
-      break
-    }
-  }
-  if {!$inside} {
-    foreach guide [$net getGuides] {
-      if {[in_window [$guide getBox]]} {
-        set inside 1
-        break
-      }
-    }
-  }
-  if {!$inside} {
+  if {[near_tiles $net $near]} {
+    dict set held_near $name 1
+  } elseif {[near_tiles $net $window]} {
+    dict set held_far $name 1
+  } else {
     odb::dbNet_destroy $net
     incr removed_nets
+  }
+}
+
+set held_file [report_file eco_round${round}_held.def]
+write_def $held_file
+set routes [read_routes $held_file]
+set held_patches 0
+foreach name [dict keys $held_far] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    $net setSpecial
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    hold_wire $net
-    incr held_nets
-  }
-  foreach iterm [$net getITerms] { $iterm disconnect }
-  $net clearGuides
-  $net setSpecial
+  set patches [route_patches [dict get $routes $name]]
+  incr held_patches [llength $patches]
+  hold_special $net $patches
 }
+foreach name [dict keys $held_near] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 set removed_insts 0
 foreach inst [$block getInsts] {
   if {![dict exists $kept_insts [$inst getName]]} {
@@ -200,7 +293,17 @@ foreach inst [$block getInsts] {
     incr removed_insts
   }
 }
-utl::info FLW 95 "window of round $round: [dict size $window] tiles of 2 um, [dict size $kept_insts] cells and $held_nets held nets kept, $removed_insts cells and $removed_nets nets left out"
+foreach name [dict keys $held_near] {
+  set net [$block findNet $name]
+  $net clearGuides
+  if {[dict get $routes $name] eq ""} {
+    foreach iterm [$net getITerms] { $iterm disconnect }
+    $net setSpecial
+    continue
+  }
+  encode_route $net [dict get $routes $name] FIXED $held_file
+}
+utl::info FLW 95 "window of round $round: [dict size $window] tiles of 2 um, [dict size $kept_insts] cells kept, [dict size $held_near] nets held as fixed routes and [dict size $held_far] as special wiring with $held_patches patches, $removed_insts cells and $removed_nets nets left out"
 
 # DETAILED ROUTE
 utl::teeStringBegin

@@ -147,6 +147,7 @@ set eco_hold_delay_cell HB1xp67_ASAP7_75t_R
 set eco_hold_delay_step 15.0
 set eco_hold_delay_setup 100
 set eco_window_margin 5.0
+set eco_fixed_margin 2.0 ;# neighbours this close are held as fixed routes
 set eco_route_end_iteration 6
 set eco_check_margin 5.0
 set eco_check_span 3.0

@@ -284,7 +284,7 @@ time for the whole set.
      - 3,400
      - 0.11
    * - ``core_reset``
-     - 4,300
+     - 4,200
      - 0.23
    * - ``ring_reset``
      - 10,200
@@ -295,6 +295,28 @@ time for the whole set.
    * - ``random`` seeds 1 to 3
      - 4,800 to 7,100
      - 0.18 to 0.26
+
+Beyond the ring periods of the runs, we repeated the run types by hand at
+periods from 0.2 to 97 ns, locked to ``clk`` (0.392, 0.588, 0.784, 1.176 and
+2.352 ns) and drifting, at several first-edge times. That was 544 runs, with
+``random`` at seeds 1 to 25. The RTL passed all of them once three faults of
+the bench had been fixed:
+
+- The ring reset pin was driven straight from the value that the core side
+  sets, and the core side can set it in the time step in which ``ring_clk``
+  falls, after the ring process has looked. The pin then rose a ring cycle
+  before the model's reset did (``random`` seed 1 at 3.1 ns). The module now
+  drives the pin from the value that the ring process latched.
+- A wait for an idle ring with background traffic running never ended at
+  1.176 ns with the first ring edge at 0.77 ns, because the queue was always
+  refilled before the core side looked (``core_reset``). The wait now holds the
+  background traffic off.
+- A ring reset with traffic running left the rest of a cut frame in the queue.
+  A data byte with bit 7 set was then taken as a header, and one such frame
+  wrote 01 to CONTROL, which the bench takes as unchanged during background
+  traffic (``random`` seed 5 at 0.784 ns, first edge 0.1 ns). The rest of the
+  frame is now dropped at the release, and two idle symbols cover the ring
+  edges that the hop ignores.
 
 The runs were also applied to the bad-input patches of ``tests/cases``. Every
 RTL patch is caught except two. Both keep the core configuration copy, or the
@@ -346,6 +368,17 @@ The two survivors are left as they are:
   one cycle later, and from there both behave alike. The specification leaves
   the phase of the handshake free, and the later load still comes within the
   bound of the Reset table, so no stated behaviour tells the two apart.
+
+Neither survivor was caught by any of the 544 runs at other ring periods
+above. To see what the armed flag mutant does at the ports, we timed a
+one-cycle core reset from the core's synchronized configuration request in a
+scratch copy of the bench. That signal is internal, so the check has no place
+in the bench. With a ring period of 61 ns, ``req_ready`` rose 364 or 365
+cycles after ``rst_n`` with the mutant and 259 cycles without it. The unchanged
+design took 363 or 364 cycles when the reset fell one cycle later, and the
+bound of the Reset table is 634 cycles at that ratio. At 0.784 and 10 ns both
+rose after 259 cycles, because the next handshake round ends within the
+clearing sweep.
 
 The same twelve runs pass at gate level on the synthesized and final netlists
 of run r11 (``signoff run --only lock,design,bench,gatesim`` on a build of

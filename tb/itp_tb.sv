@@ -320,6 +320,7 @@ package itp_bench_pkg;
     // reset pins as the module drives them
     bit rst_n_pin = 0;
     bit ring_rst_n_pin = 0;
+    bit ring_rst_n_drive = 0;
     realtime core_reset_delay_ns;
     realtime ring_reset_delay_ns;
 
@@ -812,10 +813,13 @@ package itp_bench_pkg;
         if (ring_queue.size() == 0 && ring_traffic)
           ring_background();
         ring_in_next = (ring_queue.size() > 0) ? 8'(ring_queue.pop_front()) : 8'h00;
+        // The core side may change drv_ring_rst_n in the time step in which ring_clk falls, so the
+        // module drives the pin from the value latched here, never from drv_ring_rst_n itself.
         if (drv_ring_rst_n !== ring_rst_n_pin) begin
+          ring_rst_n_drive = drv_ring_rst_n;
           ring_reset_delay_ns = random_range(50, int'(ring_period_ns * 450.0)) / 1000.0;
           #(ring_reset_delay_ns);
-          ring_rst_n_pin = drv_ring_rst_n;
+          ring_rst_n_pin = ring_rst_n_drive;
           if (ring_rst_n_pin)
             ring_release_time = $realtime;
           else
@@ -824,10 +828,15 @@ package itp_bench_pkg;
       end
     endtask
 
+    // Background traffic is held off while waiting. With the two clocks locked in some phases, a
+    // refilled queue would otherwise never be seen empty from the core side.
     task wait_ring_empty();
+      bit background = ring_traffic;
+      ring_traffic = 0;
       while (ring_queue.size() > 0 || ring_model.in_frame)
         run_cycles(1);
       run_cycles(ring_cycles_in_core_cycles(2));
+      ring_traffic = background;
     endtask
 
     task change_config(bit [1:0] control, bit [7:0] threshold);
@@ -1570,6 +1579,13 @@ package itp_bench_pkg;
         ring_read(8'h00);
         ring_read(8'h10);
         ring_read(8'h01);
+      end else begin
+        // Drop what is left of a frame cut by the reset, and send idle symbols for the two ring
+        // edges that the hop ignores, so that the next frame starts on a header. Left in place, a
+        // data byte with bit 7 set would be taken as a header and could write CONTROL.
+        ring_queue.delete();
+        ring_queue.push_back(8'h00);
+        ring_queue.push_back(8'h00);
       end
       drv_ring_rst_n = 1;
     endtask
@@ -1847,9 +1863,9 @@ module itp_tb;
     #0.001;
     if (bench != null) begin
       bus.ring_in = bench.ring_in_next;
-      if (bench.drv_ring_rst_n !== bus.ring_rst_n) begin
+      if (bench.ring_rst_n_drive !== bus.ring_rst_n) begin
         #(bench.ring_reset_delay_ns - 0.001);
-        bus.ring_rst_n = bench.drv_ring_rst_n;
+        bus.ring_rst_n = bench.ring_rst_n_drive;
       end
     end
   end

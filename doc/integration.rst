@@ -571,9 +571,9 @@ Hand-off views
 ``make handoff`` writes the views from the final database
 (``build/flow/6_final.odb``) into ``build/handoff/``. It builds the flow
 stages first where their inputs have changed. The abstract, netlist and
-parasitics come from one session of ``flow/handoff.tcl``. Each corner's
-timing model comes from a session of its own (``flow/timing_model.tcl``), and
-each mode's constraints from ``flow/handoff_constraints.tcl``.
+parasitics come from one session of ``flow/handoff.tcl``. Each corner's pair
+of timing models comes from a session of its own (``flow/timing_model.tcl``),
+and each mode's constraints from ``flow/handoff_constraints.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -597,9 +597,11 @@ each mode's constraints from ``flow/handoff_constraints.tcl``.
      - ``itp.spef``
      - one extraction, since the kit has a single set of rules
    * - Timing models
-     - ``itp_SS.lib``, ``itp_TT.lib``, ``itp_FF.lib``
-     - mode ``func`` only, each corner from a session of its own, with
-       propagated clocks and the extracted parasitics
+     - ``itp_SS.lib``, ``itp_TT.lib``, ``itp_FF.lib`` for max analysis, and
+       ``itp_SS_min.lib``, ``itp_TT_min.lib``, ``itp_FF_min.lib`` for min
+       analysis
+     - mode ``func`` only, each corner's pair from a session of its own, with
+       propagated clocks and the extracted parasitics (see Timing models)
    * - Constraints
      - ``itp_func.sdc``, ``itp_shift.sdc``
      - as the timer read them, with ``scan_en`` held by case analysis
@@ -607,20 +609,108 @@ each mode's constraints from ``flow/handoff_constraints.tcl``.
      - ``itp.pin_order``
      - the pin sides and order that the floorplan used
 
-The timing models are written without the SDC's driving cell on the inputs
-and without its output load, so the parent's own drivers and loads set the
-port transitions and delays. The SDC's derates
-(``constraints/common/derates.sdc``) are 5% on cells and nets.
+Timing models
+-------------
 
-The models do not carry the block's on-chip variation. ``write_timing_model``
-sets the SDC's derates aside, so against the flat block with its derates
-(``scripts/check_timing_model``, run r16e) the models' setup and hold
-requirements are up to 35 ps (SS), 24 ps (TT) and 18 ps (FF) optimistic, and
-their clock insertion up to 15 ps short at SS. Each output has one
-clock-to-output arc, the late one, which agrees with the block within 0.62 ps.
-The early arrival at an output is therefore overstated by up to 192 ps at SS
-and 91 ps at FF, and hold at the parent's receiving registers must be timed
-with the flat netlist and SPEF, not with the models.
+Each corner has a pair of models of the cell ``itp``, and the parent must
+read both. The late model serves max analysis and the early model min
+analysis, for example at SS:
+
+.. code-block:: tcl
+
+   read_liberty -corner SS -max itp_SS.lib
+   read_liberty -corner SS -min itp_SS_min.lib
+
+``define_scene`` takes them as ``-liberty_max`` and ``-liberty_min``. The two
+differ only in the clock-to-output tables. A parent that reads the late model
+alone for both sees every early arrival at the outputs too late, by up to
+192 ps at SS and 91 ps at FF (run r16e), so hold at its receiving registers
+reads optimistic.
+
+The models are written without the SDC's driving cell on the inputs and
+without its output load, so the parent's own drivers and loads set the port
+transitions and delays. They are made for a parent that applies the block's
+derates (``constraints/common/derates.sdc``) to every cell, 0.95 early and 1.05
+late, with no ``-cell_check`` derate. ``write_timing_model`` sets the SDC's
+derates aside and writes the late clock-to-output arc alone, so
+``flow/timing_model.tcl`` rewrites each arc from the block's own timing on the
+final database and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Value in the model
+     - Derates
+   * - ``setup_rising``, ``hold_rising``
+     - the block's requirement at the port, worst over the registers that
+       the port reaches, as ``write_timing_model`` defines it
+     - the block's, since the parent does not derate a check arc
+   * - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - earliest and latest clock arrival over the block's sinks
+     - the block's, since the parent does not derate a clock tree path
+   * - ``rising_edge``, delay tables
+     - the block's latest (late model) or earliest (early model) arrival at
+       the port after the clock edge, with the table's load less the pin's
+       capacitance on the port
+     - none, since the parent derates the model's delay arcs itself
+   * - ``rising_edge``, transition tables
+     - as ``write_timing_model`` wrote them, the output driver's transition
+       at each load
+     - none
+
+The capacitance of each output pin in the models is the block's own net to
+the port (up to 2.27 fF, on ``ring_out``). The parent adds it to its load
+before it reads a table, so the tables are measured with it taken off. A
+parent with other derates gets its own on clock to output and the block's 5%
+on the requirements and the insertion. Any other arc type stops the
+session, so that no arc keeps a figure without derates.
+
+``scripts/check_timing_model`` reads each pair as above into a wrapper with
+the block's SDC and compares it with the flat block, with the SDC's 5 fF on
+every output and no transition at the input ports. On run r16e's database
+(arcs at each corner: 192 setup, 190 hold, 144 late and 144 early clock to
+output, 4 of each insertion) the largest differences are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Setup and hold requirement
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Clock to output, late
+     - 0.07
+     - 0.06
+     - 0.08
+   * - Clock to output, early
+     - 0.07
+     - 0.06
+     - 0.07
+   * - Clock insertion, late and early
+     - 0.00
+     - 0.00
+     - 0.00
+
+Away from the check's conditions:
+
+- The clock-to-output tables hold the block's arrivals at their own loads
+  (1.44 to 92.16 fF). With 23 fF and with 92 fF on every output, the check
+  agrees within 0.04 ps and 0.07 ps at SS.
+- Every arc is taken at an ideal transition on the input and clock pins,
+  and none has a transition axis. With 20 ps on every input pin, clock pins
+  included, the block at SS moves by up to 2.5 ps in its setup requirements,
+  1.2 ps in hold, 6.5 ps in insertion and 6.2 ps in clock to output, and the
+  models do not follow. The parent must allow for its own transitions at
+  the pins, or time the block flat.
+- The transition tables are the output driver's transition at the driver.
+  The transition at the port is longer on a long port net (for ``pred_hit``
+  falling at 92 fF, 513 ps at the port against 462 ps in the table, SS), and
+  the check does not compare transitions.
 
 The SRAMs have a typical view only. Every corner loads the same typical
 Liberty for each macro, and the derates give the macros 10% each way (0.90

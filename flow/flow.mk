@@ -158,7 +158,7 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(HANDOFF_DIR)/itp.gds $(HANDOFF_DIR)/itp.lef $(HANDOFF_DIR)/itp.v \
   $(HANDOFF_DIR)/itp.spef $(HANDOFF_DIR)/itp.pin_order \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itp_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itp_$(corner).lib $(HANDOFF_DIR)/itp_$(corner)_min.lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/itp_$(mode).sdc)
 
 .PHONY: handoff
@@ -187,7 +187,9 @@ $(HANDOFF_DIR)/itp.lef $(HANDOFF_DIR)/itp.v $(HANDOFF_DIR)/itp.spef &: $(HANDOFF
 $(HANDOFF_DIR)/itp_%.key: $(HANDOFF_DIR)/itp.spef flow-key-force
 	$(call flow_key,$< $(FLOW_DIR)/6_final.odb $(FLOW_SETUP) $(FLOW_CHECKS) flow/timing_model.tcl $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(FLOW_OVERRIDES))
 
-$(HANDOFF_DIR)/itp_%.lib: $(HANDOFF_DIR)/itp_%.key
+# Each corner's session writes its late model and its early model for min
+# analysis together.
+$(HANDOFF_DIR)/itp_%.lib $(HANDOFF_DIR)/itp_%_min.lib: $(HANDOFF_DIR)/itp_%.key
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(FLOW_OPENROAD) -threads $(FLOW_THREADS) -exit -no_init \
 	  -log $(FLOW_DIR)/logs/timing_model_$*.log flow/timing_model.tcl
 

@@ -297,3 +297,25 @@ marker count.
      - 2
      - 5,912.0 (routed)
      - r16e_eco_rerun
+   * - r16e models
+     - 64b93bf with the changed ``flow/timing_model.tcl``, on r16e's final database
+     - 14
+     - timing models, ``scripts/check_timing_model`` PASS at SS, TT and FF
+     - +6.4 (r16e)
+     - 0.0
+     - +7.6 (FF, r16e)
+     - 0
+     - 2
+     - 5,912.0 (routed)
+     - r16e_timing_models
+   * - r17f
+     - 59e5d21 ECO stage on r16's routed database
+     - 14
+     - sign-off, SIGNOFF FAIL (rebuilt: timing models committed from r16e; routing and drc only on r16e's stale pending rows)
+     - +6.4 (sign-off)
+     - 0.0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0
+     - 5,912.0 (routed)
+     - r17_eco_window

@@ -190,11 +190,16 @@ set ports [dict get $saved ports]
 set block_figures [dict get $saved figures]
 
 set library_file $::env(TIMING_MODEL_LIB)
-set handle [open $library_file]
-set cells [regexp -all -inline {\n\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} [read $handle]]
-close $handle
-if {[llength $cells] != 2} { fail "$library_file holds [expr {[llength $cells] / 2}] cells, not one" }
-set cell_name [lindex $cells 1]
+set min_library_file $::env(TIMING_MODEL_MIN_LIB)
+set cell_name {}
+foreach file [list $library_file $min_library_file] {
+  set handle [open $file]
+  set cells [regexp -all -inline {\n\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} [read $handle]]
+  close $handle
+  if {[llength $cells] != 2} { fail "$file holds [expr {[llength $cells] / 2}] cells, not one" }
+  if {$cell_name ne "" && [lindex $cells 1] ne $cell_name} { fail "$file holds [lindex $cells 1], not $cell_name" }
+  set cell_name [lindex $cells 1]
+}
 
 load_libraries $corner
 
@@ -214,15 +219,21 @@ set libraries {}
 set iterator [sta::liberty_library_iterator]
 while {[$iterator has_next]} { lappend libraries [[$iterator next] name] }
 $iterator finish
-read_liberty $library_file
-set model_cell {}
+# As the parent reads them: the late model for max analysis and the early
+# one for min analysis.
+read_liberty -max $library_file
+read_liberty -min $min_library_file
+set model_cells {}
 set iterator [sta::liberty_library_iterator]
 while {[$iterator has_next]} {
   set library [$iterator next]
-  if {[$library name] ni $libraries} { set model_cell [$library find_liberty_cell $cell_name] }
+  if {[$library name] ni $libraries} { lappend model_cells [$library find_liberty_cell $cell_name] }
 }
 $iterator finish
-if {$model_cell eq "" || $model_cell eq "NULL"} { fail "no cell $cell_name read from $library_file" }
+if {[llength $model_cells] != 2 || "NULL" in $model_cells || "" in $model_cells} {
+  fail "no cell $cell_name read from each of $library_file and $min_library_file"
+}
+set model_cell [lindex $model_cells 0]
 
 # PORTS
 set model_bits {}

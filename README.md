@@ -17,35 +17,33 @@ south end of the centre, and the logic in the channels between them.
 
 ## Status
 
-**Not signed off.** The last full runs are r16
+**Not signed off.** The last full runs from clean clones are r16
 (`runs/r16_two_clean_clones.rst`): `make signoff THREADS=6` in two clean
-clones of fbc5f62 side by side, one in the login environment and one in the
-`.ci/run` environment, each left alone from start to end. Both gave
-byte-identical synthesized netlists and placed, routed and final databases,
-and the same **SIGNOFF FAIL**: 23 checks passed, and `routing`, `drc`, `lvs`
-and `parasitics` failed on the ECO stage's work (three open nets of delay
-cells and 23 spacing markers). Every project check passed, the clock report
-included: `clk` insertion 311.1 ps and skew 67.0 ps at SS, extracted. The
-last SIGNOFF PASS was r11 at 4c68cb9 (`runs/r11_clean_build.rst`).
+clones of fbc5f62, one in the login environment and one in the `.ci/run`
+environment. Both gave byte-identical synthesized netlists and placed, routed
+and final databases, and the same **SIGNOFF FAIL** on the ECO stage's work.
+The last SIGNOFF PASS was r11 at 4c68cb9 (`runs/r11_clean_build.rst`).
 
-09432c7 fixes the ECO stage's opens and its false markers. Run r16e
-(`runs/r16e_eco_rerun.rst`) ran that ECO stage on r16's routed database, then
-the hand-off views and sign-off (`make signoff THREADS=12` from the final
-stage): **SIGNOFF FAIL**, 26 checks passed, and `routing` and `drc` failed on
-two corner-spacing markers of the ECO window route, the same two that the
-stage's own check reported. Both now stand in `signoff/pending`. The
-figures in `runs/signoff.csv` are r16e's. No clean clone of 09432c7 or later
-has run to the end.
+Run r17 (`runs/r17_eco_window.rst`) found why the ECO stage's window route
+left corner-spacing markers: the router's checker does not report them
+against a neighbour held as special wiring. Since 59e5d21 the window holds
+the neighbours near the touched nets as FIXED routes. On r16's routed
+database (r17f, 6 threads) the stage mended hold from -11.6 to +5.4 ps in one
+round with no marker, in 19 minutes. Sign-off of r17f then failed only on
+`rebuilt` (the committed timing models came from r16e) and on r16e's pending
+rows, which no longer match anything; both have since been fixed (35af58c).
+Every other check passed, and `scripts/check_timing_model` passed at SS, TT
+and FF on r17f's views. The figures in `runs/signoff.csv` are r16e's. No
+clean clone of 35af58c has run to the end yet.
 
-Sign-off of r16 (both clones):
+Sign-off of r17f (59e5d21's ECO stage on r16's routed database):
 
 | check | result |
 |---|---|
-| slack (42 items: both modes, SS, TT and FF) | PASS, worst setup +6.3 ps, worst hold +7.9 ps |
-| electrical (13 items), gatesim (24 runs), mutants, ir, power, goals (die area 36,616 um2) | PASS |
-| lvs, parasitics | FAIL: `eco_hold_1_1_net10476`, `eco_hold_1_3_net10478`, `eco_hold_1_4_net10479` open |
-| routing | FAIL: the same three opens, and 23 spacing markers on M2 to M4 |
-| drc | FAIL: 10 `M2.S.6` and 13 `M3.S.6` |
+| slack (42 items: both modes, SS, TT and FF) | PASS, worst setup +6.4 ps, worst hold +7.6 ps |
+| lvs, parasitics, electrical (13 items), gatesim (24 runs), mutants, ir, power, goals (die area 36,616 um2) | PASS |
+| routing, drc | no marker; FAIL only on three stale pending rows, removed in 59e5d21 |
+| rebuilt | FAIL: the committed timing models came from r16e (`squash_next` requirements up to 15 ps apart); rewritten from r17f in 35af58c |
 | every other check | PASS or not applicable |
 
 The project's own checks of r16 (both clones):
@@ -57,10 +55,10 @@ The project's own checks of r16 (both clones):
 | utilization, outline, pin sides, macro orientation | PASS |
 | four-state reset check on the final netlist | PASS |
 | scan shift through all nine chains of the final netlist | PASS |
-| timing models against the flat block (`scripts/check_timing_model`, added after r16; run in r16e) | FAIL: clock to output (late) agrees within 0.62 ps; setup and hold requirements and clock insertion differ by up to 35 ps, and early clock to output by up to 192 ps (see Open) |
+| timing models against the flat block (`scripts/check_timing_model`) | FAIL in r16e (derates and early clock to output missing); PASS on r17f's late and early models of 35af58c, within 0.08 ps at SS, TT and FF |
 
 CI (`.ci/run`, 8 threads) on a clean clone of ea1646b passed 24 checks and
-failed none, in 20 min 35 s; the later commits change the run table only.
+failed none, in 20 min 35 s.
 
 Closed:
 
@@ -91,40 +89,38 @@ Closed:
   stages: the abstract blocks M1 to M7 over the die and M8 under the block's
   own straps and carries the M9 straps as supply pins; the timing models
   leave out the SDC's driving cells and output loads.
+- Timing models that agree with the flat block at SS, TT and FF: a late and
+  an early model for each corner, with the block's derated setup, hold and
+  insertion figures and its arrivals at each load of the clock-to-output
+  tables (`doc/integration.rst`, Timing models; r16e and r17f).
+- An ECO stage that mends a real miss incrementally: new cells are legalized
+  where they stand, only the touched nets are routed again in a window, and
+  the merged block is extracted and checked again (r17f: hold -11.6 to
+  +5.4 ps, no marker, 19 minutes).
 
 Open:
 
-- The ECO stage is not proven. In r16 it mended hold from -11.6 to +5.4 ps
-  in its first round, but left three delay-cell nets open and spent two more
-  rounds on 200 false markers of the router's checker, leaving 23 real ones.
-  With the fixes of 09432c7 (r16e) every net is routed and the stage's check
-  agrees with sign-off's routing check, but the window route leaves a
-  corner-spacing marker against a neighbour that it holds as special
-  wiring; routing both nets again moves the marker and does not clear it, so
-  r16e ends with two (`signoff/pending`). The stage took 31 minutes at 3
-  threads.
-- The timing models do not match the flat block: `write_timing_model` sets
-  the SDC's derates aside, so setup and hold requirements and clock insertion
-  are up to 35 ps optimistic at SS, and it writes one clock-to-output arc per
-  output (the late one), so early clock to output is overstated by up to
-  192 ps and the parent's hold at the outputs reads optimistic
-  (`doc/integration.rst` says so).
-- The hand-off views under `handoff/` (abstract, three timing models, pin
-  order) come from r16e, which is not signed off; sign-off's `rebuilt` check
-  compares them with every build's views and passed in r16e.
+- Sign-off from clean clones of 35af58c, the ECO stage of 59e5d21 included,
+  has not run to the end.
+- The timing models are taken at an ideal transition on the input and clock
+  pins (20 ps there moves the block's clock to output and insertion by up to
+  6.5 ps at SS), and their transition tables are the output driver's;
+  `doc/integration.rst` gives what this leaves out.
 - The IR-drop limit gives the block the whole 2% per rail, but the
   specification shares it between the levels of a hierarchy. The block uses
   1.79% on VSS and 1.60% on VDD (r16, r11), leaving 0.21% and 0.40% for the
   parent's grid. It is listed in `signoff/pending`.
 - Two mutants survive in the main draw: `cfg_ack` stuck at 1 in the
-  configuration handshake's armed state (it changes the state only when the core
-  reset asserts during a handshake; `doc/verification.rst` gives the argument), and the clock gate's test enable
-  stuck at 0, which no run can show while the same bench must pass on the RTL
-  and on the scan-inserted netlist.
+  configuration handshake's armed state, which behaves at the ports as the
+  unchanged design with a reset one cycle later, and the clock gate's test
+  enable stuck at 0, which shows only while `scan_en` is high and the core
+  out of reset, where the specification defines no register. A sweep of 544
+  runs at ring periods of 0.2 to 97 ns caught neither
+  (`doc/verification.rst`).
 - The scan wire grew to about 2,650 um a chain with the reorder; the ECO
   repair times only the `func` mode's paths for its delay cells; SRAM timing
   and power rest on typical-only models, so those figures are estimates.
-- CI takes 20 min 35 s at 8 threads, just over the 20 minutes aimed at.
+- CI takes about 20 minutes at 8 threads, at the 20 minutes aimed at.
 - Release 1.0 and the plan's record of what was built wait for a signed-off
   build.
 
@@ -141,7 +137,7 @@ Open:
 | clock skew | at most 80 ps | `clk` 67.0 ps at SS, 56.5 ps at TT, 50.5 ps at FF, extracted; `ring_clk` 14.9 ps at SS | r16 (r15: 82.6 ps at SS) |
 | SLVT share | at most 35% of cells | 0.00% (36,103 synthesized cells) | r16 |
 | outline | 3:2 rectangle, 50% starting utilization | frozen 231.66 x 154.44 um core, 50.0%; die 233.82 x 156.60 um, 36,616 um2 against the goal of 36,617 | r16, RTL freeze record |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no global-route overflow; **three open ECO nets and 23 spacing markers (`signoff` routing, drc and lvs fail)** | r16 |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no global-route overflow; no routing or deck marker after the ECO stage of 59e5d21 (r16 had three open ECO nets and 23 markers) | r17f |
 | static IR drop | at most 2% per rail | 1.79% (12.5 mV) at 100.0 mW (TT workload, macro powers as specified), fed over the M9 supply pins; 1.79% on VSS and 1.60% on VDD in r11 | r16 |
 | cell count | about 48,000 | 36,103 synthesized, 38,738 placed cells in sign-off's count of the final database (r11: 46,123 in the final netlist) | r16 |
 | scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops (861 or 862 flops on `clk`, 302 on `ring_clk` in r11); the shift simulation passes on the final netlist | r16 |
@@ -178,7 +174,7 @@ as signed off.
 | `make clock-check` | insertion and skew over every sink at SS, TT and FF, on the clock-tree database |
 | `make scan-check` | the scan shift simulation on the placed netlist |
 | `make final-checks` | the project's own checks on the final database and netlist |
-| `make handoff` | the hand-off views under `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a Liberty timing model for SS, TT and FF, the SDC of each mode and the pin order |
+| `make handoff` | the hand-off views under `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty timing model for SS, TT and FF, the SDC of each mode and the pin order |
 | `make timing-model-check` | the hand-off timing models against the flat block's timing at SS, TT and FF |
 | `make early` | `signoff run --early` on the placed database |
 
@@ -203,4 +199,4 @@ The project's own checks, each seen failing on its bad input:
 | `scripts/check_floorplan.tcl` | starting utilization and 3:2 outline, macro legality and orientation, keep-outs, pin sides, scan flops, routing layers | `tests/cases/floorplan_*` (in CI) |
 | `scripts/check_reset` | four-state reset simulation in Icarus: no control output unknown after reset | `tests/cases/reset_*.patch` (in CI) |
 | `scripts/scan_shift` | a random pattern shifted through every chain, lengths and clocks against the chain report | `tests/cases/scan_cut_chain.sed`, `tests/cases/scan_mixed_clock.sed` (in CI) |
-| `scripts/check_timing_model` | each port's setup and hold requirement, clock to output and the clock pins' insertion in the Liberty models against the flat block with its SPEF, within 1 ps or 1%, at SS, TT and FF | `tests/cases/timing_model_late_output.sed` (run r16, SS) |
+| `scripts/check_timing_model` | each port's setup and hold requirement, clock to output (late and early) and the clock pins' insertion in the Liberty models, read for max and min analysis as the parent reads them, against the flat block with its SPEF, within 1 ps or 1%, at SS, TT and FF | `tests/cases/timing_model_late_output.sed` (run r16, SS) |

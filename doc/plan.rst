@@ -306,12 +306,17 @@ Routing, fill and supply
   routing left without wires, and both nets of every marker that the last
   route left.
 - The ECO route runs on a copy of the block that holds only those nets'
-  neighbourhood, 5 um round each, with every other net there held as fixed
-  special wiring. Their new wires are then copied into the block. The router
-  would otherwise visit every tile of the die in its first passes, about 40
-  minutes each at 4 threads (run r13). The stage runs at most two rounds, and
-  measurement, repair and routing run in sessions of their own, because
-  extraction changes the wires held in memory.
+  neighbourhood, 5 um round each. Nets within 2 um of them keep their pins
+  and wires, written as FIXED routes, which the router never rips up but
+  checks against. Nets further off are held as special wiring with the
+  router's patches. Held that way near a rerouted net, a neighbour hid
+  corner-spacing markers from the router (run r17). The new wires are then
+  copied into the block, which is checked again by the router's checker
+  against a baseline taken before any repair. The router would otherwise
+  visit every tile of the die in its first passes, about 40 minutes each at
+  4 threads (run r13). The stage runs at most three rounds, and measurement,
+  repair and routing run in sessions of their own, because extraction changes
+  the wires held in memory.
 - The block's supply pins are its M9 straps. The parent's grid lands on them
   along their whole length, so static IR drop is judged with the block fed
   over every M9 strap. A drop figure from feed points at a bump pitch belongs

@@ -57,8 +57,9 @@ The project's own checks of r16 (both clones):
 | scan shift through all nine chains of the final netlist | PASS |
 | timing models against the flat block (`scripts/check_timing_model`) | FAIL in r16e (derates and early clock to output missing); PASS on r17f's late and early models of 35af58c, within 0.08 ps at SS, TT and FF |
 
-CI (`.ci/run`, 8 threads) on a clean clone of ea1646b passed 24 checks and
-failed none, in 20 min 35 s.
+CI (`.ci/run`, 3 threads, beside two 6-thread builds) on a clean clone of
+35af58c passed 24 checks and failed none, in 21 min 12 s; the later commits
+change documents only.
 
 Closed:
 

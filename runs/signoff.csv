@@ -7,11 +7,11 @@ itp,core_area_um2,35777.6
 itp,die_area_um2,36616.2
 itp,excepted_endpoints,972
 itp,exceptions,10
-itp,hold_slack_ns,0.007578
+itp,hold_slack_ns,0.007577
 itp,max_delays_ns,1.176
 itp,period_ns,1.176
-itp,power_mw,100.02
+itp,power_mw,100.021
 itp,setup_slack_ns,0.00639
 itp,synth_cells,36081
 itp,timed_endpoints,33148
-itp,wire_length_um,351431
+itp,wire_length_um,351429

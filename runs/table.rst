@@ -319,3 +319,14 @@ marker count.
      - 0
      - 5,912.0 (routed)
      - r17_eco_window
+   * - r18
+     - 35af58c, two clean clones
+     - 14
+     - sign-off, SIGNOFF PASS (29 passed) in both clones
+     - +6.4 (sign-off)
+     - 0.0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0
+     - 5,912.0 (routed)
+     - r18_two_clean_clones

@@ -11,51 +11,41 @@ configuration and event counters. The block is one flat level in ASAP7 at 850 MH
 
 ![itp, routed and filled](runs/layout_final.png)
 
-The routed and filled block of run r16e: five weight-table columns against
+The routed and filled block of run r16e (r18's has the same placement): five weight-table columns against
 the north edge (the fifth in the middle), the two target-cache columns at the
 south end of the centre, and the logic in the channels between them.
 
 ## Status
 
-**Not signed off.** The last full runs from clean clones are r16
-(`runs/r16_two_clean_clones.rst`): `make signoff THREADS=6` in two clean
-clones of fbc5f62, one in the login environment and one in the `.ci/run`
-environment. Both gave byte-identical synthesized netlists and placed, routed
-and final databases, and the same **SIGNOFF FAIL** on the ECO stage's work.
-The last SIGNOFF PASS was r11 at 4c68cb9 (`runs/r11_clean_build.rst`).
+**SIGNOFF PASS** at 35af58c, from two clean clones (run r18,
+`runs/r18_two_clean_clones.rst`): `make signoff THREADS=6` side by side, one
+in the login environment and one in the `.ci/run` environment, each left
+alone from start to end. Both ended SIGNOFF PASS with 29 checks passed, every
+project check passed, and `make signoff` exited 0 (3 h 50 min each). Their
+netlists and databases are byte-identical, and the hand-off views equal the
+committed ones. The figures in this README and in `runs/signoff.csv` are
+r18's.
 
-Run r17 (`runs/r17_eco_window.rst`) found why the ECO stage's window route
-left corner-spacing markers: the router's checker does not report them
-against a neighbour held as special wiring. Since 59e5d21 the window holds
-the neighbours near the touched nets as FIXED routes. On r16's routed
-database (r17f, 6 threads) the stage mended hold from -11.6 to +5.4 ps in one
-round with no marker, in 19 minutes. Sign-off of r17f then failed only on
-`rebuilt` (the committed timing models came from r16e) and on r16e's pending
-rows, which no longer match anything; both have since been fixed (35af58c).
-Every other check passed, and `scripts/check_timing_model` passed at SS, TT
-and FF on r17f's views. The figures in `runs/signoff.csv` are r16e's. No
-clean clone of 35af58c has run to the end yet.
-
-Sign-off of r17f (59e5d21's ECO stage on r16's routed database):
+Sign-off of r18 (both clones):
 
 | check | result |
 |---|---|
 | slack (42 items: both modes, SS, TT and FF) | PASS, worst setup +6.4 ps, worst hold +7.6 ps |
-| lvs, parasitics, electrical (13 items), gatesim (24 runs), mutants, ir, power, goals (die area 36,616 um2) | PASS |
-| routing, drc | no marker; FAIL only on three stale pending rows, removed in 59e5d21 |
-| rebuilt | FAIL: the committed timing models came from r16e (`squash_next` requirements up to 15 ps apart); rewritten from r17f in 35af58c |
+| routing, drc, lvs, parasitics, electrical (13 items), gatesim (24 runs), mutants, ir, power | PASS |
+| rebuilt (abstract, six timing models, pin order against the committed views) | PASS, 8 of 8 |
+| goals (die area 36,616 um2 against 36,617) | PASS |
 | every other check | PASS or not applicable |
 
-The project's own checks of r16 (both clones):
+The project's own checks of r18 (both clones):
 
 | check | result |
 |---|---|
-| clock insertion and skew over every sink, extracted | PASS: `clk` 311.1 / 67.0 ps at SS, 246.4 / 56.5 ps at TT, 209.0 / 50.5 ps at FF; `ring_clk` 144.8 / 14.9 ps at SS |
+| clock insertion and skew over every sink, extracted | PASS: `clk` 310.8 / 67.8 ps at SS, 246.4 / 57.2 ps at TT, 208.9 / 51.1 ps at FF; `ring_clk` 144.8 / 14.9 ps at SS |
 | SLVT share | PASS, 0.00% |
 | utilization, outline, pin sides, macro orientation | PASS |
 | four-state reset check on the final netlist | PASS |
 | scan shift through all nine chains of the final netlist | PASS |
-| timing models against the flat block (`scripts/check_timing_model`) | FAIL in r16e (derates and early clock to output missing); PASS on r17f's late and early models of 35af58c, within 0.08 ps at SS, TT and FF |
+| timing models against the flat block (`scripts/check_timing_model`) | PASS at SS, TT and FF, largest difference 0.08 ps |
 
 CI (`.ci/run`, 3 threads, beside two 6-thread builds) on a clean clone of
 35af58c passed 24 checks and failed none, in 21 min 12 s; the later commits
@@ -96,13 +86,16 @@ Closed:
   tables (`doc/integration.rst`, Timing models; r16e and r17f).
 - An ECO stage that mends a real miss incrementally: new cells are legalized
   where they stand, only the touched nets are routed again in a window, and
-  the merged block is extracted and checked again (r17f: hold -11.6 to
-  +5.4 ps, no marker, 19 minutes).
+  the merged block is extracted and checked again (r17f and r18: hold -11.6
+  to +5.4 ps, no marker, 19 to 22 minutes).
+- Closure that repeats (r18): two clean clones of 35af58c at different paths
+  and in different environments give byte-identical databases and the same
+  SIGNOFF PASS. Against r16's clones, at paths of another length, two
+  databases differ in a few hundred bytes of one table's order, with equal
+  logs, nets and geometry (`runs/r18_two_clean_clones.rst`).
 
 Open:
 
-- Sign-off from clean clones of 35af58c, the ECO stage of 59e5d21 included,
-  has not run to the end.
 - The timing models are taken at an ideal transition on the input and clock
   pins (20 ps there moves the block's clock to output and insertion by up to
   6.5 ps at SS), and their transition tables are the output driver's;
@@ -129,20 +122,20 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +6.3 ps routed and extracted (`signoff` slack, both modes) | r16, both clones (r15: +10.9 ps) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +7.9 ps routed, after the ECO stage (`signoff` slack, both modes); -11.6 ps before it | r16, both clones (r15: +5.7 ps) |
-| ring clock | 10 ns, asynchronous | constrained, crossings bounded at 1,176 ps; `signoff` crossings pass | r16 |
-| lookup rate | 100% | 100% | bench `workload`, r16 |
-| latency, accept to prediction | at most 5 cycles | 5 in every run | bench, all runs, r16 |
-| clock insertion delay | at most 350 ps (goal 325 ps at SS) | `clk` 311.1 ps at SS, 246.4 ps at TT, 209.0 ps at FF, extracted; `ring_clk` 144.8 ps at SS | r16 (r15: 326.7 ps at SS) |
-| clock skew | at most 80 ps | `clk` 67.0 ps at SS, 56.5 ps at TT, 50.5 ps at FF, extracted; `ring_clk` 14.9 ps at SS | r16 (r15: 82.6 ps at SS) |
-| SLVT share | at most 35% of cells | 0.00% (36,103 synthesized cells) | r16 |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +6.4 ps routed and extracted (`signoff` slack, both modes) | r18, both clones |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +7.6 ps routed, after the ECO stage (`signoff` slack, both modes); -11.6 ps before it | r18, both clones |
+| ring clock | 10 ns, asynchronous | constrained, crossings bounded at 1,176 ps; `signoff` crossings pass | r16, r18 |
+| lookup rate | 100% | 100% | bench `workload`, r16, r18 |
+| latency, accept to prediction | at most 5 cycles | 5 in every run | bench, all runs, r16, r18 |
+| clock insertion delay | at most 350 ps (goal 325 ps at SS) | `clk` 310.8 ps at SS, 246.4 ps at TT, 208.9 ps at FF, extracted; `ring_clk` 144.8 ps at SS | r18 (r15: 326.7 ps at SS) |
+| clock skew | at most 80 ps | `clk` 67.8 ps at SS, 57.2 ps at TT, 51.1 ps at FF, extracted; `ring_clk` 14.9 ps at SS | r18 (r15: 82.6 ps at SS) |
+| SLVT share | at most 35% of cells | 0.00% (36,103 synthesized cells) | r16, r18 |
 | outline | 3:2 rectangle, 50% starting utilization | frozen 231.66 x 154.44 um core, 50.0%; die 233.82 x 156.60 um, 36,616 um2 against the goal of 36,617 | r16, RTL freeze record |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no global-route overflow; no routing or deck marker after the ECO stage of 59e5d21 (r16 had three open ECO nets and 23 markers) | r17f |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no global-route overflow; no routing or deck marker after the ECO stage (r16 had three open ECO nets and 23 markers) | r18 |
 | static IR drop | at most 2% per rail | 1.79% (12.5 mV) at 100.0 mW (TT workload, macro powers as specified), fed over the M9 supply pins; 1.79% on VSS and 1.60% on VDD in r11 | r16 |
 | cell count | about 48,000 | 36,103 synthesized, 38,738 placed cells in sign-off's count of the final database (r11: 46,123 in the final netlist) | r16 |
-| scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops (861 or 862 flops on `clk`, 302 on `ring_clk` in r11); the shift simulation passes on the final netlist | r16 |
-| clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, with 477 copies, 540 ICGx5 at their flop groups | r16 |
+| scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops (861 or 862 flops on `clk`, 302 on `ring_clk` in r11); the shift simulation passes on the final netlist | r16, r18 |
+| clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, with 477 copies, 540 ICGx5 at their flop groups | r16, r18 |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | r16, and CI |
 | four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and the final netlist (r16) | `scripts/check_reset` |
 | coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches), in CI | `signoff --only coverage` |

@@ -359,3 +359,56 @@ synthesis, to come nearest 48,000 cells. Every count gives well under that
 flops, clock tree, port buffers and repair buffers, 4% under the estimate of
 48,000. The specification's cell limit of 96,000 is a ceiling at twice that
 estimate, because synthesis settings alone move the count by half.
+
+What was built
+--------------
+
+Release 1.0 is commit 35af58c (tag ``v1.0``). Run r18 built it with ``make signoff
+THREADS=6`` from two clean clones, which gave byte-identical databases and
+the same sign-off. The floorplan, clocking and budgets above are what was
+built. The release run measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Built (r18)
+   * - Outline
+     - 3:2 core at 50% starting utilization
+     - core 231.66 x 154.44 um at 50.0%, die 233.82 x 156.60 um
+       (36,616 um2)
+   * - Macros
+     - 14 weight tables in five columns, 8 target ways in two
+     - 22 macros as in the Floorplan table, each column facing its channel
+   * - Cells
+     - about 48,000
+     - 36,081 synthesized, 32,169 in sign-off's size count of the final block
+   * - Standard-cell area
+     - 5,127 um2 at the first synthesis
+     - 5,912 um2 routed
+   * - ``clk`` insertion and skew at SS
+     - 300 ps aimed at, 350 ps and 80 ps allowed
+     - 310.8 ps and 67.8 ps, extracted over every sink
+   * - Setup at SS, both modes
+     - slack of 0 or more
+     - +6.4 ps, extracted
+   * - Hold at FF, both modes
+     - slack of 0 or more
+     - +7.6 ps, extracted, after 8 ECO delay cells at 6 endpoints
+   * - Power at the TT workload
+     - 
+     - 100.02 mW
+   * - Static IR drop
+     - 2% per rail, shared with the parent
+     - 1.79% on the worst rail
+   * - Wire
+     - signals on M2 to M7, clocks on M4 to M7
+     - 351,430 um, no routing or deck marker
+   * - Scan
+     - full scan at 100 MHz
+     - 9 chains over 7,195 flops
+
+The cell count lies under the estimate of 48,000 for the reason that the
+Budgets section gives: the first synthesis at 14 tables gave 32,609 logic
+cells, and scan, the clock tree and repair add the rest.

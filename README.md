@@ -17,6 +17,10 @@ south end of the centre, and the logic in the channels between them.
 
 ## Status
 
+**Release 1.0 is 35af58c (tag `v1.0`)**, signed off under `signoff run
+--release` from a clean clone: SIGNOFF PASS, 30 checks passed
+(`runs/r18_release.rst`).
+
 **SIGNOFF PASS** at 35af58c, from two clean clones (run r18,
 `runs/r18_two_clean_clones.rst`): `make signoff THREADS=6` side by side, one
 in the login environment and one in the `.ci/run` environment, each left
@@ -88,6 +92,9 @@ Closed:
   where they stand, only the touched nets are routed again in a window, and
   the merged block is extracted and checked again (r17f and r18: hold -11.6
   to +5.4 ps, no marker, 19 to 22 minutes).
+- Release 1.0 (35af58c, `v1.0`): `make signoff` and `signoff run --release`
+  from a clean clone, both SIGNOFF PASS; `doc/plan.rst` records what was
+  built.
 - Closure that repeats (r18): two clean clones of 35af58c at different paths
   and in different environments give byte-identical databases and the same
   SIGNOFF PASS. Against r16's clones, at paths of another length, two
@@ -115,8 +122,6 @@ Open:
   repair times only the `func` mode's paths for its delay cells; SRAM timing
   and power rest on typical-only models, so those figures are estimates.
 - CI takes about 20 minutes at 8 threads, at the 20 minutes aimed at.
-- Release 1.0 and the plan's record of what was built wait for a signed-off
-  build.
 
 ## Targets
 

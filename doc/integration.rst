@@ -276,12 +276,12 @@ Clocks
 
 ``clk`` insertion inside the block is capped at 350 ps and its skew at 80 ps.
 Fetch and decode meet the same cap, so the port budgets carry no skew term.
-For the parent's balancing against fetch and decode, run r16 measured the
+For the parent's balancing against fetch and decode, release run r18 measured the
 following on its extracted routed database, as the late rising arrival from
 the clock pin over every flop and macro clock pin (6,917 sinks on ``clk``, 22
 of them macro clock pins, and 304 on ``ring_clk``), with the SDC's derates.
 
-.. list-table:: Clock insertion from the pin, run r16 (ps)
+.. list-table:: Clock insertion from the pin, run r18 (ps)
    :header-rows: 1
 
    * - Clock
@@ -292,22 +292,22 @@ of them macro clock pins, and 304 on ``ring_clk``), with the SDC's derates.
      - Skew
    * - ``clk``
      - SS
-     - 244.0
-     - 281.8
-     - 311.1
-     - 67.0
+     - 243.0
+     - 281.3
+     - 310.8
+     - 67.8
    * - ``clk``
      - TT
-     - 189.9
-     - 221.9
+     - 189.2
+     - 221.7
      - 246.4
-     - 56.5
+     - 57.2
    * - ``clk``
      - FF
-     - 158.5
-     - 187.5
-     - 209.0
-     - 50.5
+     - 157.8
+     - 187.1
+     - 208.9
+     - 51.1
    * - ``ring_clk``
      - SS
      - 129.9
@@ -718,7 +718,7 @@ early, 1.10 late) in place of the 5%. Any arc of the model that depends on a
 macro is therefore an estimate. Because every data input is registered at the
 edge and every output leaves a flop, the port arcs pass through no macro. The
 figures that do rest on the macros' view are the block's internal slack (setup
-+6.3 ps and hold +7.9 ps, run r16), the macro clock pins' arrival, and the
++6.4 ps and hold +7.6 ps, run r18), the macro clock pins' arrival, and the
 power and IR drop figures.
 
 Not yet measured

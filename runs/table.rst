@@ -330,3 +330,14 @@ marker count.
      - 0
      - 5,912.0 (routed)
      - r18_two_clean_clones
+   * - r18 release
+     - 35af58c (``v1.0``), ``signoff run --release`` in clone r18a
+     - 14
+     - release, SIGNOFF PASS (30 passed)
+     - +6.4 (sign-off)
+     - 0.0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0
+     - 5,912.0 (routed)
+     - r18_release

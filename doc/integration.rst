@@ -213,10 +213,11 @@ straps of the same net laid over the pin shapes. The block's drop was judged
 that way, fed over every M9 strap. Fewer or shorter contacts raise it, and a
 drop from feed points at a bump pitch belongs to the parent's analysis.
 
-The specification allows 2% of the supply per rail. The drops of the block and
-of the parent's grid add, so the parent has only what the block leaves. The
-millivolt figures below are taken at the 0.70 V of the typical corner, at
-which the drop is judged.
+The specification allows 2% of the supply per rail. The block is one level,
+so that budget is its own, measured from its M9 supply pins, and its worst
+rail uses 1.79%. A parent that counts its own grid into the same 2% has only
+what the block leaves, as the table shows. The millivolt figures are taken at
+the 0.70 V of the typical corner, at which the drop is judged.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,7 @@ which the drop is judged.
      - 2% (14.0 mV)
      - 2% (14.0 mV)
      - ``signoff/itp.limits.toml``
-   * - Left for the parent's grid
+   * - Left for a parent's grid within the same 2%
      - 0.21% (1.5 mV)
      - 0.40% (2.8 mV)
      - derived

@@ -31,7 +31,8 @@ cycle after it. It holds:
 A second class, ``itp_ring_model``, steps on ``ring_clk`` at frame level. It
 forwards every symbol one ring cycle later, serves frames with a hop count of
 0, keeps CONTROL and THRESHOLD, and marks the data bytes of counter and STATUS
-reads for the bench to judge.
+reads for the bench to judge. It also keeps the last 256 rising edges of each
+clock, from which it gives the window of a configuration transfer (see Checks).
 
 The specification leaves two times open, and the bench closes them as follows:
 
@@ -91,10 +92,23 @@ counters and requires the model's counts exactly.
 
 STATUS bit 0 must be 1 when ``rst_n`` was low over the whole window of the
 read, and 0 when the core had raised ``req_ready`` before the window and was
-not reset during it. Bit 1 must be 1 when a write changed CONTROL or THRESHOLD
-at most 2.5 ring cycles before the address symbol, and 0 when the core ran
-through the window with no write to either register, and no ring reset for 40
-ring cycles plus 24 ``clk`` cycles before it. Other reads are exact.
+not reset during it. Bit 1 is judged while the core runs through the window,
+against the last write of CONTROL or THRESHOLD, whether or not the write changed
+the value:
+
+- It must be 1 up to the earliest ring edge at which the acknowledge of a copy
+  taken after the write can have come back. The copy is taken at the first ring
+  edge after the write at the earliest, its request passes two ``clk`` flops
+  (the second ``clk`` edge at or after that ring edge) and the acknowledge two
+  ring flops (the second ring edge at or after that ``clk`` edge). A read whose
+  address symbol is taken at or before that edge must show 1. At 10 ns this is
+  the third ring edge after the write.
+- Once it has read 0, it must read 0 until the next write or ring reset.
+- It must be 0 when no write came within 17 ring cycles plus 12 ``clk`` cycles
+  before the address symbol and there was no ring reset for 40 ring cycles plus
+  24 ``clk`` cycles.
+
+Other reads are exact.
 
 The bench also asserts from the ports alone that no request is accepted while
 16 accepted requests are unresolved, and it reports the largest latency from
@@ -127,7 +141,8 @@ with random IDs, and squash. A squash names one of the last 16 allocations,
 an allocation already removed, or an unused ID, or uses ``squash_next``. Ring
 traffic runs in the background: reads of every register and unknown address,
 writes to read-only and unknown addresses, writes of CONTROL and THRESHOLD with
-their current values, frames for other hops and frames already served.
+their current values (half of them with a STATUS read right behind), frames for
+other hops and frames already served.
 
 Weight saturation is reached in a directed phase of ``mispredict``. Branches
 with one base index and one set of path bits read the same row of every table
@@ -227,7 +242,12 @@ The design review numbers refer to the table of the design review.
        with the update then checked through later predictions. Threshold 6.
      - 12
    * - ``core_reset``
-     - Core reset in mid-traffic, once for about 100 ring cycles and once for 3
+     - After 600 cycles of traffic, a sweep of the register map with the core
+       idle: every one of the 256 ring addresses is written with random data
+       and read back, and the ten registers are read after each write. A ring
+       clock slower than 2 ns cuts the sweep to the registers and the
+       addresses one bit away from them. Then core reset in mid-traffic, once
+       for about 100 ring cycles and once for 3
        cycles. During the long one the ring is read, and THRESHOLD and CONTROL
        are written (training off), so the copy loaded before ``req_ready``
        rises must carry the new values. A request and a resolve are offered in
@@ -243,9 +263,13 @@ The design review numbers refer to the table of the design review.
      - 10
    * - ``ring``
      - Back-to-back frames to every register, unknown addresses, read-only
-       writes, other hops and served frames, counter reads during traffic,
-       then each CONTROL value and thresholds 0 and 255 checked on
-       predictions.
+       writes, other hops and served frames. Then 48 transfer trains, each a
+       write of CONTROL or THRESHOLD with its current value, a gap of 0 to 5
+       idle symbols and three STATUS reads back to back, so that the reads of
+       six trains take their address symbols on every ring cycle after the
+       write. A random lead of 0 to 7 idle symbols moves each write against
+       the handshake rounds. Then counter reads during traffic, and each
+       CONTROL value and thresholds 0 and 255 checked on predictions.
      - 5, 18
    * - ``random``
      - Seeds 1 to 3. Phases of random traffic, configuration changes, core and
@@ -256,7 +280,7 @@ Results
 -------
 
 Every run was built with Verilator 5.046 from the file lists of ``design.json``.
-On the current RTL (14 tables) all twelve runs pass, in about 2.8 s of wall
+On the current RTL (14 tables) all twelve runs pass, in about 3.5 s of wall
 time for the whole set.
 
 .. list-table::
@@ -267,34 +291,38 @@ time for the whole set.
      - Time (s)
    * - ``workload`` (rate 100%, latency 5)
      - 4,100
-     - 0.16
+     - 0.21
    * - ``backpressure``
      - 2,000
-     - 0.08
+     - 0.06
    * - ``mispredict``
-     - 20,300
-     - 0.77
+     - 20,400
+     - 0.71
    * - ``squash_offsets``
      - 3,200
-     - 0.15
+     - 0.11
    * - ``squash_depth``
      - 3,100
-     - 0.11
+     - 0.08
    * - ``repeat_resolve``
      - 3,400
-     - 0.11
-   * - ``core_reset``
-     - 4,200
-     - 0.23
+     - 0.12
+   * - ``core_reset`` (sweep of 256 addresses)
+     - 16,600
+     - 0.45
    * - ``ring_reset``
      - 10,200
-     - 0.29
-   * - ``ring``
-     - 8,300
-     - 0.29
+     - 0.28
+   * - ``ring`` (48 transfer trains)
+     - 21,300
+     - 0.96
    * - ``random`` seeds 1 to 3
-     - 4,800 to 7,100
-     - 0.18 to 0.26
+     - 4,600 to 7,200
+     - 0.11 to 0.26
+
+The register sweep judges 2,052 reads of counters and STATUS besides the exact
+reads of CONTROL, THRESHOLD and the unknown addresses. In ``ring``, 26 STATUS
+reads fall inside the window in which bit 1 must be 1.
 
 Beyond the ring periods of the runs, we repeated the run types by hand at
 periods from 0.2 to 97 ns, locked to ``clk`` (0.392, 0.588, 0.784, 1.176 and
@@ -329,8 +357,38 @@ those that touch only assertions or change nothing, 89% and 91% of them were
 caught. Nearly all survivors change only the timing of the configuration and
 counter handshakes, within the bounds of the specification.
 
-The mutation check of sign-off (``--only lock,design,bench,coverage,mutants``)
-catches 28 of the 30 mutants of its main draw and all 20 of its control draw.
+The mutation check of sign-off (``--only lock,design,bench,mutants``) draws 30
+mutants over all modules and 20 in control logic. We ran the main draw and the
+draws of seeds 7, 11 and 23 on the current bench, each in about 5 minutes with
+4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - main
+     - 28 of 30
+     - 20 of 20
+     - test enable of a clock gate, armed flag of the configuration copy
+   * - seed 7
+     - 30 of 30 (one more proved equivalent and replaced)
+     - 19 of 20
+     - ring address decode of CONTROL
+   * - seed 11
+     - 28 of 30
+     - 19 of 20
+     - fold of table 10, bit 28 of MISPREDICTS, configuration load without
+       request
+   * - seed 23
+     - 27 of 30
+     - 20 of 20
+     - held copy gate open, head distance of a squash, core copy gate enable
+
+Before the transfer window and the register sweep, seed 7 caught 29 of 30 and
+19 of 20. The changes against earlier draws are these:
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +396,10 @@ catches 28 of the 30 mutants of its main draw and all 20 of its control draw.
    * - Mutant
      - Before
      - Now
+   * - Transfer pending status stuck clear in flight (seed 7), so STATUS bit 1
+       clears at the ring's copy instead of at the acknowledge
+     - survived
+     - caught by ``ring`` (transfer window)
    * - Test enable of a clock gate stuck low (record 1 resolve fields)
      - survived
      - survived
@@ -351,40 +413,102 @@ catches 28 of the 30 mutants of its main draw and all 20 of its control draw.
      - survived
      - caught by ``backpressure`` (macro check)
 
-The two survivors are left as they are:
+Each new check was seen to fail on a copy of the RTL changed by hand. With the
+transfer pending status stuck clear in flight, six runs fail, ``ring`` with
+``STATUS bit 1 clear 4 ring cycles after a configuration write, before its
+acknowledge could return`` and ``core_reset`` after 2 ring cycles at 0.784 ns.
+With THRESHOLD decoded on the low seven address bits, so that a write to 0x81
+writes it, the bench before the sweep passes all twelve runs, and the sweep in
+``core_reset`` fails with ``ring_out c9, expected f4 (mask ff)``.
 
-- The clock gate mutant changes only what the gated registers of one record
-  load while ``scan_en`` is high. In the layout every one of those flops shifts
-  its chain instead, so the specification defines no register after shift but
-  the synchronizers, and the block must be reset. A bench that also passes on
-  the final netlist cannot see the difference. It would show as a broken chain
-  in the scan shift check of a netlist.
-- The armed flag mutant changes the state only when the core reset asserts in
-  the one ``clk`` cycle between the core seeing a configuration request and its
-  acknowledge rising, and is released while the request is still up. The core
-  then acknowledges without loading, and loads in the next handshake round. The
-  state it leaves (copy at reset values, acknowledge and armed flag low, request
-  high) is the state that the unchanged design reaches when the reset asserts
-  one cycle later, and from there both behave alike. The specification leaves
-  the phase of the handshake free, and the later load still comes within the
-  bound of the Reset table, so no stated behaviour tells the two apart.
+The survivors are left as they are, for these reasons:
 
-Neither survivor was caught by any of the 544 runs at other ring periods
-above. To see what the armed flag mutant does at the ports, we timed a
-one-cycle core reset from the core's synchronized configuration request in a
-scratch copy of the bench. That signal is internal, so the check has no place
-in the bench. With a ring period of 61 ns, ``req_ready`` rose 364 or 365
-cycles after ``rst_n`` with the mutant and 259 cycles without it. The unchanged
-design took 363 or 364 cycles when the reset fell one cycle later, and the
-bound of the Reset table is 634 cycles at that ratio. At 0.784 and 10 ns both
-rose after 259 cycles, because the next handshake round ends within the
-clearing sweep.
+- Test enable of a clock gate (main). The mutant changes only what the gated
+  registers of one record load while ``scan_en`` is high. In the layout every
+  one of those flops shifts its chain instead, so the specification defines no
+  register after shift but the synchronizers, and the block must be reset. A
+  bench that also passes on the final netlist cannot see the difference at the
+  ports. It would show as a broken chain in the scan shift check of a netlist.
+  We tried a checker module bound to ``itp_clock_gate`` in the bench, which
+  required the gated clock at every clock edge with ``test_enable`` high. The
+  design check refused it with ``fail bench/inside: 1 places where the bench
+  reaches inside the design: tb/itp_tb.sv:2018 bind itp_clock_gate``, so the
+  bench has no such checker. Note that the mutation check and the gate-level
+  runs simulate a flattened netlist with no ``itp_clock_gate`` left in it, so a
+  bound checker would not have been attached there either.
+- Armed flag of the configuration copy (main). The mutant changes the state
+  only when the core reset asserts in the one ``clk`` cycle between the core
+  seeing a configuration request and its acknowledge rising, and is released
+  while the request is still up. The core then acknowledges without loading,
+  and loads in the next handshake round. The state it leaves (copy at reset
+  values, acknowledge and armed flag low, request high) is the state that the
+  unchanged design reaches when the reset asserts one cycle later, and from
+  there both behave alike. At the ports this moves only the first rise of
+  ``req_ready``, which is where the configuration takes effect after a core
+  reset. That cycle cannot be stated exactly. It is edge ``r + 257`` while the
+  transfer ends within the clearing sweep, and later than that it depends on
+  where in the handshake round the reset falls, which the phase of ``ring_clk``
+  sets. The Reset table therefore keeps a bound, and the mutant stays listed.
+- Ring address decode of CONTROL (seed 7) is equivalent. The mutant inverts the
+  register that holds "the address is CONTROL" wherever it is read, also in its
+  own hold path, so between the address symbol and the last data byte it
+  toggles three times and is right again at the one edge that uses it, the
+  write of the last data byte. The proof did not decide it within its time. A
+  copy of the RTL with the same change passes all twelve runs.
+- Fold of table 10 (seed 11) is equivalent at the ports. Inverting one step of
+  the fold inverts one fixed bit of the index of table 10 for every lookup and
+  every update, which only renames the rows of that table. The clearing sweep
+  writes every row, so no port can tell the rows apart.
+- Bit 28 of MISPREDICTS (seed 11) shows only after 2^28 mispredicts, far beyond
+  any run.
+- Configuration load without request (seed 11, control). The core loads the
+  ring's held copy whenever its armed flag is set, without waiting for the
+  synchronized request. A new value then reaches the core copy sooner, which
+  the bound of the Register ring section allows. After a core reset the
+  ``config_loaded`` flag is set at once, so ``req_ready`` rises at the end of
+  the sweep even where the handshake would have held it later (in a scratch
+  copy at a ring clock of 100 ns, at ``r + 257`` against 31 to 106 cycles later
+  for the unchanged design). The ring's held copy is refreshed before the sweep
+  ends at every ring period of the runs, so the copy used is still the current
+  one, and the specification leaves the time of the rise free within the
+  bound.
+- Held copy gate open (seed 23). The ring's held copy then follows the
+  configuration registers at every ring edge instead of being held from the
+  copy to the acknowledge. The core takes whatever value is current at its
+  load, so a write reaches the core copy sooner, never later. The bench
+  changes the configuration only while the core is idle, and the hazard (the
+  copy moving while the core samples it) is one that the simulation of the RTL,
+  with no metastability, cannot show.
+- Head distance of a squash (seed 23) is equivalent. With bit 2 stuck high, the
+  distance from the head to the named allocation is never zero, which changes
+  the empty flag only when the named allocation is the head. The flag then
+  selects the named allocation as the new head, and that is the head already.
+- Core copy gate enable (seed 23). The enable of the core copy's clock gate is
+  inverted, so the copy follows the ring's held copy at every ``clk`` edge but
+  the load edge. Values again arrive sooner than the handshake would bring
+  them, and ``req_ready`` still waits for the handshake after a core reset, by
+  which time the held copy is the current one.
 
-The same twelve runs pass at gate level on the synthesized and final netlists
-of run r11 (``signoff run --only lock,design,bench,gatesim`` on a build of
-commit 4c68cb9, whose RTL is unchanged since), 24 of 24 items from three random
-starts and from all ones, so the macro check also finds its 22 instances under
-the netlist names.
+None of the survivors of the main draw was caught by any of the 544 runs at
+other ring periods above. To see what the armed flag mutant does at the ports,
+we timed a one-cycle core reset from the core's synchronized configuration
+request in a scratch copy of the bench. That signal is internal, so the check
+has no place in the bench. With a ring period of 61 ns, ``req_ready`` rose 364
+or 365 cycles after ``rst_n`` with the mutant and 259 cycles without it. The
+unchanged design took 363 or 364 cycles when the reset fell one cycle later,
+and the bound of the Reset table is 634 cycles at that ratio. At 0.784 and 10
+ns both rose after 259 cycles, because the next handshake round ends within the
+clearing sweep. We also logged every first rise of ``req_ready`` in ``random``
+seeds 1 to 6 at ring periods of 0.784, 10, 23.7, 37.1 and 61 ns (first edge at
+1.3 ns). All 70 rises of the unchanged design came at ``r + 257``. With the
+mutant, one rise at 61 ns came 52 cycles later, within the bound.
+
+The same twelve runs, before the transfer window and the register sweep were
+added, pass at gate level on the synthesized and final netlists of run r11
+(``signoff run --only lock,design,bench,gatesim`` on a build of commit
+4c68cb9, whose RTL is unchanged since), 24 of 24 items from three random starts
+and from all ones, so the macro check also finds its 22 instances under the
+netlist names. The bench with the new checks has not been run at gate level.
 
 The directed cases of ``mispredict`` catch two mutants that the other runs
 miss: a saturating increment of way 0 in table 4 that returns +126, and a
@@ -421,9 +545,14 @@ and the RTL agrees with each reading that the runs reach.
 - ``pred_hit``, ``pred_low_margin``, ``pred_id`` and ``pred_target`` are not
   defined while ``pred_valid`` is low, apart from ``pred_target`` being 0
   whenever ``pred_hit`` is low.
-- STATUS bit 1 is read as "a configuration change has not yet reached the core
-  copy". The specification gives no bound for the transfer after a ring reset,
-  so the bench allows 40 ring cycles there.
+- STATUS bit 1 is read as "a configuration written has not yet been
+  acknowledged by the core". A write that keeps the value sets it too, since
+  the Register ring section sets it on every write. The specification gives no
+  bound for the transfer after a ring reset, so the bench allows 40 ring cycles
+  there.
+- The copy that clears STATUS bit 1 is taken from the registers, so it is taken
+  at a ring edge after the write at the earliest. The lower end of the window
+  for bit 1 rests on this reading and on the two flops of each synchronizer.
 
 Limits
 ------
@@ -443,7 +572,9 @@ Limits
 - The register contents after scan shift are not judged, since the layout
   shifts its chains where the RTL loads every gated register. A clock gate
   whose test enable is stuck low therefore shows only in the scan shift check
-  of a netlist, not in this bench.
+  of a netlist, not in this bench. A checker bound to the clock gate wrapper
+  would see it in the RTL runs, but the design check of sign-off counts a
+  ``bind`` as reaching inside the design (see Results), so the bench has none.
 
 Running the bench
 -----------------

@@ -9,6 +9,8 @@ package itp_model_pkg;
   localparam int RECORDS = 16;
   localparam int HISTORY_NIBBLES = 240;
   localparam int ALLOC_RING = 1024;
+  localparam int EDGE_LOG = 256;              // clock edges kept for the transfer window
+  localparam realtime LATER = 1.0e15;         // a time not reached yet
 
   // HISTORY LENGTHS
 
@@ -721,15 +723,61 @@ package itp_model_pkg;
     bit fresh;
     bit [7:0] first_symbol;   // first symbol taken after the last reset
     realtime config_write_time = -1.0e6;
-    realtime config_change_time = -1.0e6;
     bit [7:0] out;
     bit [7:0] out_care;
     itp_ring_read out_read;
     int out_byte;
 
+    // rising edges of both clocks, for the transfer window
+    realtime ring_edges[$];
+    realtime core_edges[$];
+
     function new();
       reset_count = 0;
       clear_state();
+    endfunction
+
+    function void core_edge(realtime edge_time);
+      core_edges.push_back(edge_time);
+      if (core_edges.size() > EDGE_LOG)
+        void'(core_edges.pop_front());
+    endfunction
+
+    // TRANSFER WINDOW
+
+    // A copy of the written value can only be taken at a ring edge after the write. Its request
+    // then passes two clk flops and the acknowledge two ring flops, so STATUS bit 1 cannot have
+    // cleared before the second of those ring edges. Returns that edge, LATER while it lies
+    // ahead, and 0 when the write is older than the edges kept.
+    function realtime transfer_earliest_ack(realtime write_time);
+      realtime copy_time = -1.0;
+      realtime request_time = -1.0;
+      int count = 0;
+      if (ring_edges.size() == 0 || ring_edges[0] > write_time)
+        return 0.0;
+      foreach (ring_edges[i])
+        if (copy_time < 0.0 && ring_edges[i] > write_time)
+          copy_time = ring_edges[i];
+      if (copy_time < 0.0)
+        return LATER;
+      if (core_edges.size() == 0 || core_edges[0] > copy_time)
+        return 0.0;
+      foreach (core_edges[i])
+        if (request_time < 0.0 && core_edges[i] >= copy_time) begin
+          count++;
+          if (count == 2)
+            request_time = core_edges[i];
+        end
+      if (request_time < 0.0)
+        return LATER;
+      count = 0;
+      foreach (ring_edges[i])
+        if (ring_edges[i] >= request_time) begin
+          count++;
+          if (count == 2)
+            return ring_edges[i];
+        end
+      return LATER;
     endfunction
 
     function void clear_state();
@@ -752,6 +800,9 @@ package itp_model_pkg;
     function void step(realtime edge_time, bit rst_low, bit [7:0] symbol);
       out_care = 8'hff;
       out_read = null;
+      ring_edges.push_back(edge_time);
+      if (ring_edges.size() > EDGE_LOG)
+        void'(ring_edges.pop_front());
       if (rst_low) begin
         reset_count = 0;
         clear_state();
@@ -828,10 +879,6 @@ package itp_model_pkg;
           write_data[8 * byte_index +: 8] = symbol;
           if (byte_index == 3 && address <= 8'h01) begin
             config_write_time = edge_time;
-            if (address == 8'h00 && control != write_data[1:0])
-              config_change_time = edge_time;
-            if (address == 8'h01 && threshold != write_data[7:0])
-              config_change_time = edge_time;
             if (address == 8'h00)
               control = write_data[1:0];
             else

@@ -630,6 +630,7 @@ package itp_bench_pkg;
                  drv_rslv_mispredict, drv_squash_valid, drv_squash_id, drv_squash_next, model.head,
                  model.tail, model.furthest_lo, model.furthest_hi, model.shift_pending);
       @(posedge vif.clk);
+      ring_model.core_edge($realtime);
       scan_at_edge = drv_scan_en;
       if (scan_at_edge)
         core_blind = 2;
@@ -690,6 +691,8 @@ package itp_bench_pkg;
     int status_pending_reads = 0;
     int status_quiet_reads = 0;
     realtime ring_fall_time = 0.0;
+    realtime status_clear_time = -1.0;    // address symbol of the last STATUS read with bit 1 clear
+    realtime status_clear_write;          // the configuration write before it
     realtime ring_release_time = 0.0;
     bit [31:0] last_read_value[256];
     bit last_read_seen[256];
@@ -734,6 +737,8 @@ package itp_bench_pkg;
           ring_write(8'h00, {data[31:2], ring_model.control});
         else
           ring_write(8'h01, {data[31:8], ring_model.threshold});
+        if (chance(50))
+          ring_read(8'h02);
       end else if (kind < 85)
         ring_frame(chance(50), 0, random_range(1, 31), random_range(0, 2), data);
       else
@@ -756,10 +761,19 @@ package itp_bench_pkg;
           status_running_reads++;
           if (read.value[0] !== 1'b0)
             fail("STATUS bit 0 set while the core runs");
-          if (ring_model.config_change_time >= read.address_time - 2.5 * ring_period_ns) begin
+          if (read.address_time <= ring_model.transfer_earliest_ack(ring_model.config_write_time)) begin
             status_pending_reads++;
             if (read.value[1] !== 1'b1)
-              fail("STATUS bit 1 clear just after a configuration write");
+              fail($sformatf("STATUS bit 1 clear %0d ring cycles after a configuration write, before its acknowledge could return",
+                             int'((read.address_time - ring_model.config_write_time) / ring_period_ns + 0.5)));
+          end
+          if (read.value[1] === 1'b0) begin
+            status_clear_time = read.address_time;
+            status_clear_write = ring_model.config_write_time;
+          end else if (status_clear_time >= 0.0 && status_clear_write == ring_model.config_write_time &&
+                       ring_fall_time < status_clear_time &&
+                       core_running_throughout(status_clear_time - crossing_ns(), high)) begin
+            fail("STATUS bit 1 set again with no configuration write since it read clear");
           end
           if (ring_model.config_write_time < low && ring_release_time < read.address_time - settle_ns() &&
               ring_fall_time <= ring_release_time) begin
@@ -850,6 +864,71 @@ package itp_bench_pkg;
       wait_ring_empty();
       run_cycles(ns_in_core_cycles(crossing_ns()));
       model.set_config(ring_model.control, ring_model.threshold);
+      ring_traffic = background;
+      resume();
+    endtask
+
+    // TRANSFER PENDING
+
+    // Each train is a write that keeps the configuration, a gap of 0 to 5 idle symbols and three
+    // STATUS reads back to back, so that over six trains a read's address symbol falls on every
+    // ring cycle after the write. A random lead moves the write against the handshake rounds.
+    task transfer_trains(int count);
+      for (int train = 0; train < count; train++) begin
+        repeat (random_range(0, 7))
+          ring_queue.push_back(8'h00);
+        if (chance(50))
+          ring_write(8'h00, {random32() & 32'hfffffffc, ring_model.control});
+        else
+          ring_write(8'h01, {random32() & 32'hffffff00, ring_model.threshold});
+        repeat (train % 6)
+          ring_queue.push_back(8'h00);
+        repeat (3)
+          ring_read(8'h02);
+        wait_ring_empty();
+      end
+    endtask
+
+    // REGISTER MAP
+
+    // Every ring address is written with random data and read back, and every register is read
+    // after each write. The core is idle, so every counter must read its settled value. With a
+    // ring clock slower than 2 ns the sweep is cut to the registers and the addresses one bit
+    // away from them, to keep the run short.
+    task register_sweep();
+      bit [7:0] registers[10] = '{8'h00, 8'h01, 8'h02, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16};
+      bit [255:0] swept = '0;
+      bit [1:0] control = ring_model.control;
+      bit [7:0] threshold = ring_model.threshold;
+      bit background = ring_traffic;
+      int reads_before = ring_reads_checked;
+      if (ring_period_ns < 2.0)
+        swept = '1;
+      else
+        foreach (registers[i]) begin
+          swept[registers[i]] = 1;
+          for (int b = 0; b < 8; b++)
+            swept[registers[i] ^ (8'h01 << b)] = 1;
+        end
+      pause_and_drain();
+      ring_traffic = 0;
+      wait_ring_empty();
+      run_cycles(ns_in_core_cycles(settle_ns()));
+      for (int address = 0; address < 256; address++)
+        if (swept[address]) begin
+          ring_write(address[7:0], random32());
+          ring_read(address[7:0]);
+          foreach (registers[i])
+            if (registers[i] != address[7:0])
+              ring_read(registers[i]);
+        end
+      ring_write(8'h00, {random32() & 32'hfffffffc, control});
+      ring_write(8'h01, {random32() & 32'hffffff00, threshold});
+      wait_ring_empty();
+      run_cycles(ns_in_core_cycles(crossing_ns()));
+      model.set_config(control, threshold);
+      $display("register sweep: %0d addresses written, %0d counter and STATUS reads judged", $countones(swept),
+               ring_reads_checked - reads_before);
       ring_traffic = background;
       resume();
     endtask
@@ -1530,6 +1609,7 @@ package itp_bench_pkg;
       flip_percent = 3;
       junk_percent = 2;
       run_cycles(600);
+      register_sweep();
 
       // Long reset, with STATUS and counter reads while it lasts. Training is switched off
       // just before the release, so a stale configuration copy would show at once as updates.
@@ -1665,6 +1745,7 @@ package itp_bench_pkg;
       for (int i = 0; i < COUNTERS; i++)
         ring_read(8'h10 + i);
       wait_ring_empty();
+      transfer_trains(48);
       ring_traffic = 1;
       squash_percent = 2;
       run_cycles(600);
@@ -1880,8 +1961,12 @@ module itp_tb;
     bench.run();
   end
 
+  // The watchdog grows with a ring clock slower than 10 ns, for runs repeated by hand.
   initial begin
-    #200us;
+    real ring_ns;
+    if (!$value$plusargs("ring_ns=%f", ring_ns) || ring_ns < 10.0)
+      ring_ns = 10.0;
+    #(200000.0 * ring_ns / 10.0);
     $display("BENCH FAIL: watchdog at %0t", $realtime);
     $finish;
   end

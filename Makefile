@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/itp.toml
 THREADS ?= 8
 
 include flow/flow.mk
+include flow/fold.mk
 
 .PHONY: lint bench mutants function early ci signoff final-checks timing-model-check
 

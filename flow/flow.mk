@@ -118,17 +118,21 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 FLOW_GDS = $(foreach vt,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+define gds_stream
 	@test -n "$(FLOW_VT_TAGS)" -a -n "$(FLOW_MACROS)" || { echo "no Vt tags or macros in flow/setup.tcl"; exit 1; }
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_DIR)/klayout.lyt \
-	  --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR)
+	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(FLOW_LEFS) --reference-dir $(1)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=itp \
-	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" \
-	  -rd out_file=$(FLOW_DIR)/6_final.partial.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_final_gds.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/6_final_gds.log; exit 1; }
-	@mv -f $(FLOW_DIR)/6_final.partial.gds $@
+	  -rd in_def=$(1)/6_final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" \
+	  -rd out_file=$(1)/6_final.partial.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/6_final_gds.log; exit 1; }
+	@mv -f $(1)/6_final.partial.gds $@
+endef
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(call gds_stream,$(FLOW_DIR))
 
 # CHECKS
 clock-check: $(FLOW_DIR)/5_cts.odb

@@ -1,0 +1,92 @@
+include = "signoff/itp.limits.toml"
+design = "build/fold/design.json"
+# 36,000 cells and 22 macros take several times the default tool time-outs.
+patience = 3
+
+# The synthesized netlist is the patched copy's, so that equivalence proves
+# the layout after the ECO against the patched RTL.
+[files]
+synth = "build/fold/synth/1_synth.v"
+odb = "build/fold/flow/6_final.odb"
+gds = "build/fold/flow/6_final.gds"
+
+# The ECO adds cells in free sites and routes only their nets. Fillers are
+# replaced where the new cells go (flow/fold_edit.tcl lists them in
+# reports/fold_fill.rpt), and the placement comparison leaves filler cells
+# out, so they need no exception.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/itp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/itp_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/fold/source/model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/fold/source/model/sram/fakeram7_128x64.sv"]
+
+# The timing models of 1.1 must equal the committed ones, and its abstract
+# and pin order those of 1.0.
+[[rebuilt]]
+committed = "handoff/itp.lef"
+built = "build/fold/handoff/itp.lef"
+
+[[rebuilt]]
+committed = "handoff/1.1/itp_*.lib"
+built = "build/fold/handoff/itp_*.lib"
+
+[[rebuilt]]
+committed = "handoff/itp.pin_order"
+built = "build/fold/handoff/itp.pin_order"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["req_pc[0]", "req_pc[1]"]
+reason = "branch addresses are 4-byte aligned, so the fields of the specification never read bits 1 and 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_req", "u_ring.cnt_req", "u_core_registers.cfg_ack", "u_core_registers.cnt_ack", "rslv_ready_reg"]
+reason = "handshake request and acknowledge levels and the core reset status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_data", "u_core_registers.cnt_data"]
+reason = "held configuration and counter snapshot, loaded under the synchronized request and acknowledge"
+
+[[coverage.exclude]]
+module = "itp_train_select"
+text = ["end else if (not_recent_onehot != 8'd0) begin"]
+reason = "the fallback victim needs all eight recent bits set, which never happens: an update that would set the eighth clears the other seven, and the clearing sweep leaves them all clear"
+
+# ECO TARGETS
+# Cells added by the ECO, fill left out (the frozen comparison does not count
+# filler cells), and no cell of 1.0 resized.
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_resized"
+max = 0

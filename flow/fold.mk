@@ -4,7 +4,7 @@
 # tree, and the copy is synthesized for equivalence only.
 FOLD_DIR ?= build/fold
 FOLD_SOURCE = $(FOLD_DIR)/source
-FOLD_TREE = rtl model tb doc design.json
+FOLD_TREE = rtl model tb doc tests/unit design.json
 FOLD_PATCHES = $(sort $(wildcard eco/fold/*.patch))
 FOLD_FLOW_DIR = $(FOLD_DIR)/flow
 FOLD_HANDOFF_DIR = $(FOLD_DIR)/handoff
@@ -31,7 +31,7 @@ $(FOLD_DIR)/design.json: $(FOLD_DIR)/source.key
 	@test -n "$(FOLD_PATCHES)" || { echo "no patches in eco/fold"; exit 1; }
 	rm -rf $(FOLD_SOURCE)
 	mkdir -p $(FOLD_SOURCE)
-	cp -r $(FOLD_TREE) $(FOLD_SOURCE)/
+	cp -r --parents $(FOLD_TREE) $(FOLD_SOURCE)/
 	for patch in $(FOLD_PATCHES); do \
 	  patch -d $(FOLD_SOURCE) -p1 -s --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done

@@ -121,4 +121,3 @@
        correct_way_cases();
        for (int i = 0; i < 12; i++)
          working_set.push_back(make_branch(5, 100 + i, 0, 1));
-Only in b/tb: itp_tb.sv.orig

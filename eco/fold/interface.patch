@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -187,19 +187,92 @@
+@@ -187,19 +187,96 @@
  Fields of the address
  ~~~~~~~~~~~~~~~~~~~~~
  
@@ -79,21 +79,25 @@
 +  ``req_pc[45]`` on its bit 0, which is the purpose of the fold;
 +- the base index sees fold bits 0 to 8, and the path bits see fold bit 0.
 +
-+Addresses that share bits 20:2 and differ above them are therefore also spread
-+over other weight rows and other path bits. That is a side effect, and nothing
-+relies on it.
++Two addresses alias exactly when their ``pc_fold[20:2]`` are equal. Two
++addresses that differ in exactly one of bits 45:21 differ in exactly one fold
++bit, so their tags differ and neither can hit the other's entry. Where that
++fold bit is one of 0 to 8 (bits 21 to 29, 33 to 41 and 45), their base index
++differs too, so they also read other weight rows. Bits 30 to 32 and 42 to 44
++land on fold bits 9 to 11, which only the tag sees. Nothing relies on the rows.
 +
-+Two addresses that differ in exactly one of bits 45:21 differ in exactly one
-+fold bit, so their tags differ and neither can hit the other's entry.
++Two addresses that the fold maps to one folded address get one set, one tag,
++one base index and one set of path bits, so the block takes them for one
++branch. Two that differ only in bits 21 and 33, which both land on fold bit 0,
++are one example. The one looked up after the other has been trained hits the
++other's entry and is predicted with the other's target. Its resolve then
++trains as for any branch of that tag (see Training rule), and a mispredict
++allocates it an entry of its own with the same tag.
 +
-+Two addresses that the fold maps to one folded address (for example two that
-+differ only in bits 21 and 33, which both land on fold bit 0) get one set, one
-+tag, one base index and one set of path bits, so the block takes them for one
-+branch. They share one target-cache entry. The one looked up after the other
-+has been trained hits that entry and is predicted with the other's target, and
-+its resolve then trains as for any branch of that tag (see Training rule). This
-+is the outcome for any alias, and release 1.0, which read only ``req_pc[20:2]``,
-+gave it for every pair that differs only in bits 45:21.
++The fold also makes aliases that release 1.0 did not have. An address and the
++same address with bits 9 and 21 both flipped have one folded address, where
++1.0 gave them different tags. In 1.0 every pair that differed only in bits
++45:21 aliased.
  
  History and index hash
  ~~~~~~~~~~~~~~~~~~~~~~

@@ -50,4 +50,3 @@
          compute_index(r);
          path_of[tail % ALLOC_RING] = path_bits(req_pc_in);
          if (slot[tail % RECORDS] != null)
-Only in b/model: itp_model.sv.orig

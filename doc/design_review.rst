@@ -206,3 +206,63 @@ specification.
        the squash edge never reaches the history, so 16k spare bits suffice.
      - ``squash_depth``: two squashes in a row, the second outside the first
        one's window.
+
+Review of release 1.1
+---------------------
+
+The fold of address bits 45:21 (release 1.1) changes how every field of the
+address is formed, so it was reviewed in the same way, from the requirements,
+the plan and the patches in ``eco/fold``. The reviewer worked the aliasing
+cases, the history and squash restore, training and allocation, the request
+port's timing at SS and FF, the new ports' loads, reset and scan through the
+change, and found no fault in the fold itself. The faults below are in its
+build, tests and documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 20
+     - ``make signoff`` from a clean checkout never builds or signs off the
+       ECO, although the ECO is part of the block.
+     - medium
+     - ``make signoff`` runs ``make fold-signoff`` after the parts of 1.0,
+       and fails if it fails.
+     - run r20: ``make fold-signoff`` and the ECO's sign-off under
+       ``--release`` in clone r19a
+   * - 21
+     - The control unit bench takes set, tag and indices from the raw
+       address and fails on the 1.1 RTL at edge 264 (seed 1).
+     - low
+     - A patch in ``eco/fold`` folds the address in the bench's field
+       functions, and the patched copy carries ``tests/unit``.
+     - ``tests/unit/run_control`` on the patched copy, 14 tables, seeds 1
+       and 2
+   * - 22
+     - The specification of the fold said that addresses differing above bit
+       20 also read other weight rows (false for bit 30), that an aliased
+       pair shares one entry (false after its mispredict), and listed only
+       the aliases that the fold removes (0x0 and 0x200200 now alias).
+     - low
+     - One rule (two addresses alias exactly when their folded addresses are
+       equal), with an example each way, and the rows limited to fold bits
+       0 to 8.
+     - ``mispredict``: the folded pair allocates way 1 with the same tag
+   * - 23
+     - A parent that followed 1.0's views may have tied or left
+       ``req_pc[45:21]`` open, which in 1.1 drops bits of the tag.
+     - low
+     - The integration notes give what the parent sees change, with the new
+       pins' loads and requirements.
+     - Integration notes, Release 1.1; ``scripts/check_timing_model`` on the
+       1.1 models (r20)
+   * - 24
+     - Two patches of ``eco/fold`` ended with lines about backup files.
+     - low
+     - Both patches written again without them.
+     - ``make fold-source`` in CI

@@ -9,9 +9,10 @@ the netlist, parasitics, the constraints of both modes and the pin order. The
 behaviour at the ports is specified in full in Interface of the itp block. These notes
 collect what the parent must do to place, feed, clock and connect the block.
 
-The block is not signed off yet. Run r16 ended with SIGNOFF FAIL on the ECO
-stage's routing, so no hand-off views are committed. Figures below name the
-run or the committed file they come from.
+Two releases are handed over, each named by its commit in the release list
+(``doc/releases.rst``). Release 1.1 differs from 1.0 only in the request
+address, as the section Release 1.1 describes. Figures below name the run or
+the committed file they come from.
 
 Outline and placement
 ---------------------
@@ -728,5 +729,33 @@ Not yet measured
 - A halo for the parent, and abutment of two copies at the west edge.
 - The electrical minimum pulse width of ``rst_n`` and ``ring_rst_n``.
 - Scan chain lengths of runs after r11.
-- Hand-off views of a signed-off build. The views under ``handoff/`` come
-  from run r16e, which did not pass sign-off.
+- The timing models at input transitions other than ideal (see Timing
+  models).
+
+Release 1.1
+-----------
+
+Release 1.1 reads the whole branch address. Bits 45:21 of ``req_pc`` are
+folded onto bits 20:9 ahead of the request register (Interface of the itp
+block, Fields of the address), so two branches 2 MB apart no longer alias.
+The change is an ECO on the signed-off layout of 1.0. Outline, pins, pin
+order, placement and the clock tree are those of 1.0, and the abstract and
+the pin order are byte for byte 1.0's.
+
+What the parent sees change:
+
+- ``req_pc[45:21]`` are now read. Each drives one BUFx2 (about 0.6 fF at SS)
+  and must come from fetch's registered address like the other request bits.
+  A parent that tied or left them open after 1.0's views would now drop bits
+  of the tag, or make it unknown.
+- These 25 pins carry the request's budget of 470 ps input delay. Their
+  setup requirement is at most 106.1 ps at SS (``req_pc[33]``) and their hold
+  requirement at most 95.5 ps at FF (``req_pc[34]``), from the 1.1 models.
+  The setup requirement of ``req_pc[20:9]`` rose by about 48 ps, since each
+  now passes one XOR2 more.
+- The timing models of 1.1 are in ``handoff/1.1/``: each model has 25 setup
+  and 25 hold arcs more than 1.0's, on the new pins. Apart from
+  ``req_pc[20:9]``, every arc is within 0.9 ps of 1.0's (``req_pc[4]`` at SS,
+  beside the new wires).
+- The SDC of both modes is unchanged, since it already budgeted every bit of
+  ``req_pc``.

@@ -4,7 +4,7 @@
 # tree, and the copy is synthesized for equivalence only.
 FOLD_DIR ?= build/fold
 FOLD_SOURCE = $(FOLD_DIR)/source
-FOLD_TREE = rtl model tb doc tests/unit design.json
+FOLD_TREE = rtl model tb doc tests/unit tests/cases design.json
 FOLD_PATCHES = $(sort $(wildcard eco/fold/*.patch))
 FOLD_FLOW_DIR = $(FOLD_DIR)/flow
 FOLD_HANDOFF_DIR = $(FOLD_DIR)/handoff

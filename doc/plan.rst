@@ -6,7 +6,8 @@ it a branch address, and five cycles later it returns a target chosen by a
 perceptron over ``NUM_TABLES`` weight tables and an 8-way target cache. The
 branch unit resolves each prediction, and mispredicted or low-margin ones train
 the tables. The chip carries 96 copies. The block is built in ASAP7 at 850 MHz
-as one flat level of about 48,000 standard cells and 20 SRAM macros.
+as one flat level. At 14 weight tables, the top of the accepted range, it
+holds about 39,000 placed standard cells and 22 SRAM macros.
 
 What is seen at the ports and registers is specified in the interface
 document. This plan covers the structure, the clocking and the floorplan.
@@ -353,27 +354,30 @@ before 5% OCV.
      - 110
 
 ``NUM_TABLES`` is set within 10 to 14 from the cell count of the first
-synthesis, to come nearest 48,000 cells. Every count gives well under that
-(28,636 logic cells at 10 tables and 32,609 at 14, run r01), so the block uses
-14 tables. The final netlist of run r11 holds 46,123 cells with the scan
-flops, clock tree, port buffers and repair buffers, 4% under the estimate of
-48,000. The specification's cell limit of 96,000 is a ceiling at twice that
-estimate, because synthesis settings alone move the count by half.
+synthesis, to come nearest the estimate of 48,000 cells. Every count gives
+well under that (28,636 logic cells at 10 tables and 32,609 at 14, run r01),
+so the block uses 14 tables, the top of the range. The planned size at 14
+tables is therefore about 39,000 placed cells in place of 48,000: release 1.0
+has 38,738 (run r19), with the scan flops, the clock tree, port buffers and
+repair buffers. The specification's cell limit of 96,000 is a ceiling at
+twice the first estimate, because synthesis settings alone move the count by
+half.
 
 What was built
 --------------
 
-Release 1.0 is commit 35af58c (tag ``v1.0``). Run r18 built it with ``make signoff
-THREADS=6`` from two clean clones, which gave byte-identical databases and
-the same sign-off. The floorplan, clocking and budgets above are what was
-built. The release run measured:
+Release 1.0 is commit 35af58c (the release list is in ``doc/releases.rst``).
+Run r18 built it with ``make signoff THREADS=6`` from two clean clones, which
+gave byte-identical databases and the same sign-off, and run r19 rebuilt it
+with the same figures. The floorplan, clocking and budgets above are what was
+built. The release runs measured:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Plan
-     - Built (r18)
+     - Built (r18, r19)
    * - Outline
      - 3:2 core at 50% starting utilization
      - core 231.66 x 154.44 um at 50.0%, die 233.82 x 156.60 um
@@ -382,8 +386,9 @@ built. The release run measured:
      - 14 weight tables in five columns, 8 target ways in two
      - 22 macros as in the Floorplan table, each column facing its channel
    * - Cells
-     - about 48,000
-     - 36,081 synthesized, 32,169 in sign-off's size count of the final block
+     - about 39,000 placed at 14 tables (first estimated at 48,000)
+     - 38,738 placed cells in the final netlist (43,266 with the 4,528 tap
+       cells), 36,081 in the synthesized netlist
    * - Standard-cell area
      - 5,127 um2 at the first synthesis
      - 5,912 um2 routed
@@ -400,7 +405,7 @@ built. The release run measured:
      - 
      - 100.02 mW
    * - Static IR drop
-     - 2% per rail, shared with the parent
+     - 2% per rail, the block's own budget
      - 1.79% on the worst rail
    * - Wire
      - signals on M2 to M7, clocks on M4 to M7
@@ -409,6 +414,36 @@ built. The release run measured:
      - full scan at 100 MHz
      - 9 chains over 7,195 flops
 
-The cell count lies under the estimate of 48,000 for the reason that the
-Budgets section gives: the first synthesis at 14 tables gave 32,609 logic
-cells, and scan, the clock tree and repair add the rest.
+The cell count lies under the first estimate of 48,000 for the reason that
+the Budgets section gives: the first synthesis at 14 tables gave 32,609 logic
+cells, and scan, the clock tree and repair add the rest. Run r19 defines each
+count.
+
+Release 1.1
+-----------
+
+Release 1.1 folds address bits 45:21 onto bits 20:9 ahead of the request
+register, so that branches whose addresses differ only above bit 20 get
+different tags (Interface of the itp block, Fields of the address). We make
+the change as a functional ECO on the signed-off database of 1.0, as a block
+would be changed after release, and keep the 1.0 layout.
+
+- The fold needs no register. Every field is taken from the one folded
+  address in the request register, so the clock tree keeps its sinks and the
+  set, which reads bits 8:2 only, is unchanged.
+- Each fold bit is the XOR of three or four port bits. The ECO buffers each
+  new port, forms the upper bits' XOR beside the pins, and joins it behind
+  the port buffer of ``req_pc[9+i]``, ahead of the hold buffers that 1.0
+  placed on that input. The new inputs then share that hold delay, so the
+  ECO needs no delay cell. It adds 25 buffers and 25 XOR2 cells.
+- The request path had about 460 ps of setup slack at SS in 1.0, so three
+  XOR2 levels fit without a change of budget.
+- The cells go into free sites near the pins, with every 1.0 cell locked.
+  Only the nets of the new cells are routed again, in the window of the 1.0
+  ECO stage, with every other wire kept.
+- The RTL, model, bench and specification changes are patches in
+  ``eco/fold``, applied to a copy of the tree, whose synthesis serves the
+  equivalence check of the ECO's database. ``signoff/itp_fold.toml`` signs it
+  off with the same limits, a frozen table against 1.0's final database, and
+  its own targets: no 1.0 cell moved, removed or resized, at most 100 cells
+  added besides fill, and no negative slack in either mode at any corner.

@@ -518,6 +518,60 @@ The coverage check of sign-off passes over the twelve runs. It leaves out 2 of
 212 points, the fallback of the victim choice to way 0, which cannot be reached,
 because an update that sets the eighth recent bit clears the other seven.
 
+Release 1.1: the address fold
+-----------------------------
+
+Release 1.1 changes the bench and the model through the patches in
+``eco/fold``, which ``make fold-source`` applies to a copy of the tree. The
+model takes every field from the folded address, and the ``mispredict`` run
+starts with the fold cases. For each bit of 45:21 we train two branches that
+differ in that bit alone, each with its own target and in a set of its own
+(sets 64 to 88). We check that they land in ways 0 and 1, then look each one
+up and require a hit with its own target at the port. A last pair differs in
+bits 21 and 33, which land on the same fold bit. Once the first is trained,
+the second must hit its entry and be predicted with the first's target, and
+its mispredict must allocate way 1 with the same tag. Every branch of the
+program also keeps random bits 45:21, with its set and tag placed in the
+folded address, so all runs exercise the fold through the tag, the base
+index and the path bits.
+
+On the RTL of release 1.0 (every patch but the RTL's) all twelve runs fail.
+In ``mispredict`` the first failure is the bit 21 pair, whose second branch
+hits the first one's entry at its first lookup::
+
+    ERROR at 810.264 ns, cycle 688: pred_hit 1, expected 0 (id 1)
+    ERROR at 834.960 ns, cycle 709: fold: bit 21 pair, first predicted valid 1 hit 1 target 186718a4c098, intended a hit on 28784c22e700
+
+On release 1.1 all twelve pass, and coverage stays at 100% of lines and
+branches. The control unit bench (``tests/unit``) folds the address too, and
+passes on the patched copy at 14 tables with seeds 1 and 2, its broken
+designs each failing as before.
+
+.. list-table:: Mutant draws on the RTL of release 1.1
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control
+     - Survivors
+   * - main
+     - 28 of 30
+     - 20 of 20
+     - the two of the main draw of 1.0
+   * - ``--seed 7``
+     - 30 of 30
+     - 19 of 20
+     - the inverted CONTROL address register of ``u_ring``, equivalent as
+       above
+
+No draw took a mutant from the fold, so 13 single-bit changes were made in it
+by hand. Every stuck value is caught, and so is an inverted fold bit 0, which
+changes the path bits. Fold bit 11 stuck at 1 and ``req_pc[44]`` stuck at 1
+are caught by the fold cases alone. Fold bits 1, 5 and 8 inverted survived,
+and so must any of bits 1 to 11: the change XORs every tag and index with one
+constant, and the cleared memories cannot tell that apart, as for the
+inverted fold step of table 10 above.
+
 Open points and the readings taken
 ----------------------------------
 

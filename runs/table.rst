@@ -331,7 +331,7 @@ marker count.
      - 5,912.0 (routed)
      - r18_two_clean_clones
    * - r18 release
-     - 35af58c (``v1.0``), ``signoff run --release`` in clone r18a
+     - 35af58c (release 1.0), ``signoff run --release`` in clone r18a
      - 14
      - release, SIGNOFF PASS (30 passed)
      - +6.4 (sign-off)

@@ -1,0 +1,25 @@
+Releases
+========
+
+Each release is named by the commit whose ``make`` target builds it. The
+build of a release depends only on the files that its target reads, so later
+commits that change documents, records or the other release's files rebuild
+it byte for byte. The run record gives the sign-off, the checksums of the
+release build and the worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Commit
+     - Date
+     - Built by
+     - Signed off in
+     - Changes
+   * - 1.0
+     - 35af58c
+     - 2026-12-23
+     - ``make signoff``
+     - ``runs/r18_release.rst``, rebuilt in ``runs/r19_release_records.rst``
+     - first release: the whole block from RTL to GDS, with hand-off views
+       under ``handoff/``

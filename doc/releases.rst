@@ -23,3 +23,11 @@ release build and the worst paths.
      - ``runs/r18_release.rst``, rebuilt in ``runs/r19_release_records.rst``
      - first release: the whole block from RTL to GDS, with hand-off views
        under ``handoff/``
+   * - 1.1
+     - 4e23de4
+     - 2026-12-23
+     - ``make fold-signoff``, after ``make signoff`` of 1.0
+     - ``runs/r20_release_1_1.rst``
+     - address bits 45:21 folded into the tag, by a functional ECO on the
+       routed database of 1.0 (patches in ``eco/fold``); timing models in
+       ``handoff/1.1/``, abstract and pin order those of 1.0

@@ -15,3 +15,19 @@ itp,setup_slack_ns,0.00639
 itp,synth_cells,36081
 itp,timed_endpoints,33148
 itp,wire_length_um,351429
+itp_fold,bench_cycles,4107
+itp_fold,bench_latency_cycles,5
+itp_fold,bench_lookup_rate_pct,100
+itp_fold,cell_area_um2,5918.23
+itp_fold,core_area_um2,35777.6
+itp_fold,die_area_um2,36616.2
+itp_fold,excepted_endpoints,972
+itp_fold,exceptions,10
+itp_fold,hold_slack_ns,0.007577
+itp_fold,max_delays_ns,1.176
+itp_fold,period_ns,1.176
+itp_fold,power_mw,99.9511
+itp_fold,setup_slack_ns,0.00639
+itp_fold,synth_cells,36181
+itp_fold,timed_endpoints,33148
+itp_fold,wire_length_um,351836

@@ -341,3 +341,26 @@ marker count.
      - 0
      - 5,912.0 (routed)
      - r18_release
+   * - r19
+     - b57205a (builds release 1.0, 35af58c), clean clone r19a
+     - 14
+     - sign-off, SIGNOFF PASS (29 passed); three more DRC draws pass
+     - +6.4 (sign-off)
+     - 0.0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0
+     - 5,912.0 (routed)
+     - r19_release_records
+   * - r20
+     - 4e23de4 (release 1.1), in clone r19a after r19
+     - 14
+     - ECO of 1.1, SIGNOFF PASS (30 passed) with ``make fold-signoff``;
+       release run in r20_release_1_1
+     - +6.4 (sign-off)
+     - 0.0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0
+     - 5,918.2 (routed)
+     - r20_release_1_1

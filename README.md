@@ -9,141 +9,116 @@ predictions and restores the path history exactly. A register ring carries the
 configuration and event counters. The block is one flat level in ASAP7 at 850 MHz
 (1,176 ps).
 
-![itp, routed and filled](runs/layout_final.png)
+![itp 1.1, routed, without fill](runs/layout_final.png)
 
-The routed and filled block of run r16e (r18's has the same placement): five weight-table columns against
-the north edge (the fifth in the middle), the two target-cache columns at the
-south end of the centre, and the logic in the channels between them.
+Release 1.1 as routed in run r20, without filler cells: weight-table macros in
+blue, standard cells in green, the clock tree in red and signal wiring in grey.
+Five weight-table columns stand against the north edge (the fifth in the
+middle), the two target-cache columns at the south end of the centre, and the
+logic in the channels between them.
+
+## Releases
+
+Each release is named by its commit in `doc/releases.rst`, with the run that
+signed it off.
+
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | 35af58c | the whole block from RTL to GDS (`make signoff`, run r18, rebuilt in r19) |
+| 1.1 | 4e23de4 | 1.0 with address bits 45:21 folded into the tag, by an ECO on 1.0's routed database (`make fold-signoff`, run r20) |
+
+Release 1.0 read only `req_pc[20:2]`, so two branches 2 MB apart aliased.
+Release 1.1 XORs bits 45:21 onto bits 20:9 ahead of the request register
+(`doc/interface.rst` as patched by `eco/fold`). The 1.0 RTL, bench and
+scripts are unchanged, and `make signoff` still builds 1.0 byte for byte. The
+ECO adds 50 cells in free sites (25 port buffers and 25 XOR2), moves and
+resizes no 1.0 cell, and routes 87 nets again in a window, with every other
+wire kept.
 
 ## Status
 
-**Release 1.0 is 35af58c (tag `v1.0`)**, signed off under `signoff run
---release` from a clean clone: SIGNOFF PASS, 30 checks passed
-(`runs/r18_release.rst`).
+**SIGNOFF PASS for both releases.** Release 1.0 is signed off by `make signoff` in
+two clean clones (run r18) and again in a third (run r19, 29 checks passed,
+byte-identical hand-off views and the same figures), and under `signoff run
+--release` (r18, 30 passed). Release 1.1 is signed off by `make
+fold-signoff` and by `signoff run signoff/itp_fold.toml --release` in the
+clone of r19 (run r20: `make fold-signoff` SIGNOFF PASS with 30 checks passed and every own check passed; the release run is recorded in `runs/r20_release_1_1.rst`), with equivalence proved against the
+patched RTL and the frozen table met.
 
-**SIGNOFF PASS** at 35af58c, from two clean clones (run r18,
-`runs/r18_two_clean_clones.rst`): `make signoff THREADS=6` side by side, one
-in the login environment and one in the `.ci/run` environment, each left
-alone from start to end. Both ended SIGNOFF PASS with 29 checks passed, every
-project check passed, and `make signoff` exited 0 (3 h 50 min each). Their
-netlists and databases are byte-identical, and the hand-off views equal the
-committed ones. The figures in this README and in `runs/signoff.csv` are
-r18's.
-
-Sign-off of r18 (both clones):
-
-| check | result |
-|---|---|
-| slack (42 items: both modes, SS, TT and FF) | PASS, worst setup +6.4 ps, worst hold +7.6 ps |
-| routing, drc, lvs, parasitics, electrical (13 items), gatesim (24 runs), mutants, ir, power | PASS |
-| rebuilt (abstract, six timing models, pin order against the committed views) | PASS, 8 of 8 |
-| goals (die area 36,616 um2 against 36,617) | PASS |
-| every other check | PASS or not applicable |
-
-The project's own checks of r18 (both clones):
-
-| check | result |
-|---|---|
-| clock insertion and skew over every sink, extracted | PASS: `clk` 310.8 / 67.8 ps at SS, 246.4 / 57.2 ps at TT, 208.9 / 51.1 ps at FF; `ring_clk` 144.8 / 14.9 ps at SS |
-| SLVT share | PASS, 0.00% |
-| utilization, outline, pin sides, macro orientation | PASS |
-| four-state reset check on the final netlist | PASS |
-| scan shift through all nine chains of the final netlist | PASS |
-| timing models against the flat block (`scripts/check_timing_model`) | PASS at SS, TT and FF, largest difference 0.08 ps |
-
-CI (`.ci/run`, 3 threads, beside two 6-thread builds) on a clean clone of
-35af58c passed 24 checks and failed none, in 21 min 12 s; the later commits
-change documents only.
+CI (`.ci/run`) on a clean clone of 192f543 passed 25 checks and failed none, in 24 min 45 s at 8 threads, beside the 6-thread sign-off of 1.1; the later commits change documents and run records only.
 
 Closed:
 
-- The specification (`doc/interface.rst`) and the review table with a test or run
-  for every finding.
+- The specification (`doc/interface.rst`) and the review table with a test or
+  run for every finding, including the review of release 1.1.
 - Full-size RTL with `NUM_TABLES` = 14 (run r01), frozen with the outline
-  derived from its netlist (r08). The floorplan uses that frozen core,
-  231.66 x 154.44 um, for every netlist; the die-area goal passes (r15, r16).
-- A repeatable build (r12, r15, r16): clean clones at different paths, in the
-  login and the `.ci/run` environments, give byte-identical netlists and
-  placed, routed and final databases at the same thread count (r16, 6
-  threads).
-- Clock insertion and skew (r16, extracted): `clk` 311.1 ps and 67.0 ps at
-  SS, inside the 325 ps goal and the 80 ps limit, after the macro clock
-  buffers went from BUFx12 to BUFx24.
-- The testbench and reference model: every bench input is driven from module
-  code; macro enables are checked at every edge; `scan_en` and other
-  `ring_clk` ratios are exercised. `signoff run --only mutants` catches 28 of
-  30 and 20 of 20.
+  derived from its netlist (r08).
+- A repeatable build: clean clones at different paths and in the login and
+  `.ci/run` environments give byte-identical netlists and databases at a fixed
+  thread count (r12, r15, r16, r18). Run r19 gives the checksums of release
+  1.0's synthesized netlist and final database.
+- The testbench and reference model, with the configuration-pending status
+  checked at every ring cycle of a transfer and every ring address written
+  and read back (r19), and the fold cases of 1.1 (all twelve runs fail on
+  1.0's RTL).
 - Constraints for `func` and `shift`, and a make-driven flow from RTL to GDS
-  with content-hashed stage keys; the hand-off views are keyed the same way.
-- Nine scan chains, reordered at the tree stage by clock group (r14), checked
-  by a shift simulation through every chain.
-- Integration notes (`doc/integration.rst`) on outline, pins, routing over
-  the block, supplies, clocks, port budgets, resets, scan, the ring and the
-  hand-off views.
-- Hand-off views written by `make handoff`, keyed on content like the
-  stages: the abstract blocks M1 to M7 over the die and M8 under the block's
-  own straps and carries the M9 straps as supply pins; the timing models
-  leave out the SDC's driving cells and output loads.
-- Timing models that agree with the flat block at SS, TT and FF: a late and
-  an early model for each corner, with the block's derated setup, hold and
-  insertion figures and its arrivals at each load of the clock-to-output
-  tables (`doc/integration.rst`, Timing models; r16e and r17f).
-- An ECO stage that mends a real miss incrementally: new cells are legalized
-  where they stand, only the touched nets are routed again in a window, and
-  the merged block is extracted and checked again (r17f and r18: hold -11.6
-  to +5.4 ps, no marker, 19 to 22 minutes).
-- Release 1.0 (35af58c, `v1.0`): `make signoff` and `signoff run --release`
-  from a clean clone, both SIGNOFF PASS; `doc/plan.rst` records what was
-  built.
-- Closure that repeats (r18): two clean clones of 35af58c at different paths
-  and in different environments give byte-identical databases and the same
-  SIGNOFF PASS. Against r16's clones, at paths of another length, two
-  databases differ in a few hundred bytes of one table's order, with equal
-  logs, nets and geometry (`runs/r18_two_clean_clones.rst`).
+  with content-hashed stage keys; hand-off views keyed the same way.
+- Nine scan chains, checked by a shift simulation through every chain.
+- An ECO stage for timing (1.0) and a functional ECO (1.1), both legalizing
+  only new cells and routing only their nets in a window.
+- Timing models that agree with the flat block at SS, TT and FF, for both
+  releases, and integration notes that say what changes for the parent in
+  1.1.
+- The worst setup and hold paths of each mode at SS and FF
+  (`runs/r19_worst_paths.txt`), and three further DRC draws on 1.0's GDS
+  (r19).
 
 Open:
 
+- Mutant survivors, each argued in `doc/verification.rst`: in the main draw
+  of both releases, `cfg_ack` stuck at 1 in the configuration handshake's
+  armed state (it moves only the first rise of `req_ready` after a core
+  reset, which depends on the ring clock's phase) and a clock gate's test
+  enable stuck at 0 (it shows only while `scan_en` is high, and sign-off's
+  design check refuses a checker bound to the gate). Seeds 7, 11 and 23 leave
+  one to three more each, equivalent at the ports or only delivering the
+  configuration sooner than the handshake would.
 - The timing models are taken at an ideal transition on the input and clock
-  pins (20 ps there moves the block's clock to output and insertion by up to
-  6.5 ps at SS), and their transition tables are the output driver's;
-  `doc/integration.rst` gives what this leaves out.
-- The IR-drop limit gives the block the whole 2% per rail, but the
-  specification shares it between the levels of a hierarchy. The block uses
-  1.79% on VSS and 1.60% on VDD (r16, r11), leaving 0.21% and 0.40% for the
-  parent's grid. It is listed in `signoff/pending`.
-- Two mutants survive in the main draw: `cfg_ack` stuck at 1 in the
-  configuration handshake's armed state, which behaves at the ports as the
-  unchanged design with a reset one cycle later, and the clock gate's test
-  enable stuck at 0, which shows only while `scan_en` is high and the core
-  out of reset, where the specification defines no register. A sweep of 544
-  runs at ring periods of 0.2 to 97 ns caught neither
-  (`doc/verification.rst`).
-- The scan wire grew to about 2,650 um a chain with the reorder; the ECO
-  repair times only the `func` mode's paths for its delay cells; SRAM timing
-  and power rest on typical-only models, so those figures are estimates.
-- CI takes about 20 minutes at 8 threads, at the 20 minutes aimed at.
+  pins (20 ps there moves clock to output and insertion by up to 6.5 ps at
+  SS), and their transition tables are the output driver's.
+- Against r16's clones at a path of another length, two 1.0 databases differ
+  in a few hundred bytes of one table's order, with equal logs, nets and
+  geometry (r18), so the checksums of r19 hold for a path of its length.
+- The scan wire is about 2,650 um a chain; the 1.0 ECO's delay cells are timed
+  in `func` mode only; SRAM timing and power rest on typical-only models, so
+  those figures are estimates.
+
+
+The figures below are those of release 1.1 (run r20) unless a row says
+otherwise.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +6.4 ps routed and extracted (`signoff` slack, both modes) | r18, both clones |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +7.6 ps routed, after the ECO stage (`signoff` slack, both modes); -11.6 ps before it | r18, both clones |
-| ring clock | 10 ns, asynchronous | constrained, crossings bounded at 1,176 ps; `signoff` crossings pass | r16, r18 |
-| lookup rate | 100% | 100% | bench `workload`, r16, r18 |
-| latency, accept to prediction | at most 5 cycles | 5 in every run | bench, all runs, r16, r18 |
-| clock insertion delay | at most 350 ps (goal 325 ps at SS) | `clk` 310.8 ps at SS, 246.4 ps at TT, 208.9 ps at FF, extracted; `ring_clk` 144.8 ps at SS | r18 (r15: 326.7 ps at SS) |
-| clock skew | at most 80 ps | `clk` 67.8 ps at SS, 57.2 ps at TT, 51.1 ps at FF, extracted; `ring_clk` 14.9 ps at SS | r18 (r15: 82.6 ps at SS) |
-| SLVT share | at most 35% of cells | 0.00% (36,103 synthesized cells) | r16, r18 |
-| outline | 3:2 rectangle, 50% starting utilization | frozen 231.66 x 154.44 um core, 50.0%; die 233.82 x 156.60 um, 36,616 um2 against the goal of 36,617 | r16, RTL freeze record |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no global-route overflow; no routing or deck marker after the ECO stage (r16 had three open ECO nets and 23 markers) | r18 |
-| static IR drop | at most 2% per rail | 1.79% (12.5 mV) at 100.0 mW (TT workload, macro powers as specified), fed over the M9 supply pins; 1.79% on VSS and 1.60% on VDD in r11 | r16 |
-| cell count | about 48,000 | 36,103 synthesized, 38,738 placed cells in sign-off's count of the final database (r11: 46,123 in the final netlist) | r16 |
-| scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops (861 or 862 flops on `clk`, 302 on `ring_clk` in r11); the shift simulation passes on the final netlist | r16, r18 |
-| clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, with 477 copies, 540 ICGx5 at their flop groups | r16, r18 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | r16, and CI |
-| four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and the final netlist (r16) | `scripts/check_reset` |
-| coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches), in CI | `signoff --only coverage` |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +6.4 ps routed and extracted (`signoff` slack, both modes) | r20 (1.0: +6.4 ps, r19) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +7.6 ps (`signoff` slack, both modes) | r20 (1.0: +7.6 ps, r19) |
+| ring clock | 10 ns, asynchronous | constrained, crossings bounded at 1,176 ps; `signoff` crossings pass | r20 |
+| lookup rate | 100% | 100% | bench `workload`, r20 |
+| latency, accept to prediction | at most 5 cycles | 5 in every run | bench, all runs, r20 |
+| clock insertion delay | at most 350 ps | `clk` 310.8 ps at SS, 246.4 ps at TT, 208.9 ps at FF, extracted over every sink; `ring_clk` 144.8 ps at SS (equal to 1.0, whose tree the ECO keeps) | r20 |
+| clock skew | at most 80 ps | `clk` 67.8 ps at SS, 57.2 ps at TT, 51.1 ps at FF; `ring_clk` 14.9 ps at SS | r20 |
+| SLVT share | at most 35% of cells | 0.00% | r20 |
+| outline | 3:2 rectangle, 50% starting utilization | frozen 231.66 x 154.44 um core, 50.0%; die 233.82 x 156.60 um, 36,616 um2 against the goal of 36,617 | r20 |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no routing or deck marker | r20 |
+| static IR drop | at most 2% per rail | 1.79% (12.5 mV) on the worst rail at 99.95 mW (TT workload, macro powers as specified), fed over the M9 supply pins | r20 |
+| cell count | planned about 39,000 placed cells at 14 tables (first estimate 48,000) | 1.1: 38,788 placed cells (the final netlist without taps, fill and decap), 36,181 in the patched copy's synthesized netlist; 1.0: 38,738 and 36,081 (r19, which defines each count) | r19, r20 |
+| ECO of 1.1 | no 1.0 cell moved, removed or resized; at most 100 cells added besides fill; stage under an hour at 6 threads | 0 moved, 0 removed, 0 resized, 50 added (61 filler cells replaced by 105 others, which sign-off's count leaves out), 87 nets rerouted; ECO stage 407 s | r20 |
+| scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist | r20 |
+| clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 540 ICGx5 copies at their flop groups | r19 |
+| mutants | 85% of 30, 70% of 20 in control | 1.0: 28 of 30 and 20 of 20 in the main draw; 1.1: 28 of 30 and 20 of 20 in the main draw, 30 of 30 and 19 of 20 with `--seed 7` | CI, `doc/verification.rst` |
+| four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and both final netlists | `scripts/check_reset`, r19, r20 |
+| coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) on 1.0 and 1.1 | CI |
 
 ## Documents
 
@@ -151,6 +126,8 @@ Open:
 - `doc/interface.rst`: the specification of every port, register and ordering rule.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/verification.rst`: the testbench, its runs and the reference model.
+- `doc/releases.rst`: the release list, with each release's commit and run.
+- `eco/fold/`: the patches of release 1.1 to the specification, RTL, model and benches.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
@@ -165,7 +142,10 @@ as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run` calls it) |
-| `make signoff` | every stage from RTL to GDS, the hand-off views and their timing-model check, then `signoff run` in both modes and the project's own checks on the final views |
+| `make signoff` | release 1.0: every stage from RTL to GDS, the hand-off views and their timing-model check, `signoff run` in both modes and the project's own checks on the final views; then `make fold-signoff` |
+| `make fold-signoff` | release 1.1: the ECO stage on 1.0's final database, fill and GDS, the synthesis of the patched copy, the 1.1 hand-off views and their timing-model check, `signoff run signoff/itp_fold.toml` and the project's own checks on the ECO's final views |
+| `make fold-source`, `fold-synth`, `fold`, `fold-gds`, `fold-handoff` | the parts of release 1.1: the patched copy of the tree under `build/fold/source/` and its synthesis, the ECO stage, its GDS and its hand-off views under `build/fold/` |
+| `make fold-function` | the function group of `signoff` on release 1.1's patched copy |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the bench with mutation testing |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages, each saving a database under `build/flow/` |
@@ -173,16 +153,16 @@ as signed off.
 | `make clock-check` | insertion and skew over every sink at SS, TT and FF, on the clock-tree database |
 | `make scan-check` | the scan shift simulation on the placed netlist |
 | `make final-checks` | the project's own checks on the final database and netlist |
-| `make handoff` | the hand-off views under `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty timing model for SS, TT and FF, the SDC of each mode and the pin order |
+| `make handoff` | the hand-off views of 1.0 under `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty timing model for SS, TT and FF, the SDC of each mode and the pin order |
 | `make timing-model-check` | the hand-off timing models against the flat block's timing at SS, TT and FF |
 | `make early` | `signoff run --early` on the placed database |
 
-A stage is redone when the content of its inputs changes. `FLOW_THREADS`
-(default 8) sets the threads of each OpenROAD stage; results repeat at a fixed
-thread count.
+A stage is redone when the content of its inputs changes. `THREADS` (default
+8, for example `make signoff THREADS=6`) sets the threads of each OpenROAD
+stage and of `signoff run`; results repeat at a fixed thread count.
 
 `make ci` runs the function group of `signoff` (lock, design, bench, coverage,
-mutants) beside the flow through placement, which stops on an unconstrained
+mutants) for both releases beside the flow through placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply pin. It then runs `signoff run --early` on the placed database, the
 floorplan and SLVT checks, the four-state reset check on the RTL and the placed

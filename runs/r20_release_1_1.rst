@@ -27,8 +27,8 @@ machine:
        and FF; SIGNOFF PASS, 30 passed; own checks 5 passed, 0 failed;
        ``runs/signoff.csv`` rows of ``itp_fold`` recorded
    * - ``signoff run signoff/itp_fold.toml --release``
-     - (recorded when it ends)
-     - started at 14:36 on the same built files
+     - 1,366 s
+     - SIGNOFF PASS, 31 passed, record included
 
 The ECO stage
 -------------
@@ -107,6 +107,19 @@ Sign-off
    PASS  mutants      2 of 2 items passed
    PASS  goals        5 of 5 items passed
    SIGNOFF PASS itp_fold: 30 passed; not applicable: antenna, levels, faults, record
+
+``signoff run signoff/itp_fold.toml --release -j 8 --out
+build/signoff-fold-release`` then ran on the same built files, after
+``make fold-signoff`` had ended and recorded its figures:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS itp_fold: 31 passed; not applicable: antenna, levels, faults
 
 Equivalence proves the ECO's final netlist against the synthesis of the
 patched copy, and the rtl check compares it with the patched RTL. The

@@ -356,7 +356,7 @@ marker count.
      - 4e23de4 (release 1.1), in clone r19a after r19
      - 14
      - ECO of 1.1, SIGNOFF PASS (30 passed) with ``make fold-signoff``;
-       release run in r20_release_1_1
+       ``--release`` SIGNOFF PASS (31 passed)
      - +6.4 (sign-off)
      - 0.0
      - +7.6 (FF, sign-off)

@@ -42,7 +42,7 @@ two clean clones (run r18) and again in a third (run r19, 29 checks passed,
 byte-identical hand-off views and the same figures), and under `signoff run
 --release` (r18, 30 passed). Release 1.1 is signed off by `make
 fold-signoff` and by `signoff run signoff/itp_fold.toml --release` in the
-clone of r19 (run r20: `make fold-signoff` SIGNOFF PASS with 30 checks passed and every own check passed; the release run is recorded in `runs/r20_release_1_1.rst`), with equivalence proved against the
+clone of r19 (run r20: `make fold-signoff` SIGNOFF PASS with 30 checks passed and every own check passed, then the release run SIGNOFF PASS with 31 passed), with equivalence proved against the
 patched RTL and the frozen table met.
 
 CI (`.ci/run`) on a clean clone of 192f543 passed 25 checks and failed none, in 24 min 45 s at 8 threads, beside the 6-thread sign-off of 1.1; the later commits change documents and run records only.

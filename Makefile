@@ -5,6 +5,7 @@ THREADS ?= 8
 
 include flow/flow.mk
 include flow/fold.mk
+include flow/1ghz.mk
 
 .PHONY: lint bench mutants function early ci signoff final-checks timing-model-check
 

@@ -266,3 +266,79 @@ build, tests and documents.
      - low
      - Both patches written again without them.
      - ``make fold-source`` in CI
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of the 1 GHz grade (the plan, The 1 GHz grade) was read against the
+requirements and the grade's specification before its first full run, with
+the grade's placed database of run r21 at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 25
+     - The adder forms its first carry-save level from tables 3c to 3c+2,
+       but the floorplan deals the tables round the four outer columns, so
+       every group of three draws weights from both sides of the die.
+       ``weight_q[532]`` (table 8, west channel) crosses to a MAJx2 at
+       x = 191 um through two buffers (96 ps), and the sum misses by
+       112.1 ps at placement.
+     - high
+     - The grade's floorplan step (``flow/1ghz_floorplan.tcl``) exchanges
+       the places of tables 0 to 11 so that each column holds one group.
+       The 850 MHz grade keeps its order, since its layout is released.
+     - ``scripts/path_classes.tcl`` on the grade's placed database, before
+       and after the exchange (runs r21, r22)
+   * - 26
+     - The grade's shift mode sourced the 850 MHz files, whose reset and
+       crossing bounds of 1,176 ps exceed the grade's largest delay bound of
+       1.0 ns.
+     - high
+     - The grade has its own shift mode file with the 1,000 ps bounds.
+     - The grade's sign-off, SDC check (run r22)
+   * - 27
+     - On 1.0's grid the worst rail would drop about 2.11% at the grade's
+       power (about 118 mW with the scaled macro powers), over the 2% limit.
+     - high
+     - The grade's settings strengthen the grid below M8, where 1.1's drop
+       map puts the loss, and keep the M9 supply pins.
+     - The grade's sign-off, IR check (run r22)
+   * - 28
+     - Repair at placement sized 236 flops to RVT SDFHx2, among them three
+       starts of failing sums, with 94 to 99 ps of clock to output against
+       64 ps for the LVT flop.
+     - medium
+     - The grade bars RVT from repair as well as from synthesis.
+     - ``scripts/count_vt`` and ``scripts/path_classes.tcl`` on the grade's
+       placed database (run r22)
+   * - 29
+     - The budget table's estimates disagreed with the measured placed
+       slack. The index stage and the pick have under 50 ps at placement,
+       and ``req_ready`` passes the synchronized reset's buffer tree, not
+       one gate.
+     - medium
+     - The table gives the measured slack of each class after placement and
+       after the tree, and names the index stage and the pick as the
+       classes at risk. The ready outputs keep 1.1's logic, with 86 ps or
+       more of slack.
+     - ``scripts/path_classes.tcl`` after placement and after the tree
+       (runs r21, r22)
+   * - 30
+     - The SLVT share counts the tap cells, so 35% of all cells would allow
+       39.5% of the others.
+     - low
+     - ``scripts/count_vt`` also gives the share without physical-only
+       cells, and the grade is held to 35% of those.
+     - ``scripts/count_vt`` in CI and on the grade's final netlist
+   * - 31
+     - The plan cited run r21, which had no record.
+     - low
+     - The record and the row of r21 are in ``runs/``.
+     - ``runs/r21_1ghz_first_placement.rst``

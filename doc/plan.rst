@@ -447,3 +447,141 @@ would be changed after release, and keep the 1.0 layout.
   off with the same limits, a frozen table against 1.0's final database, and
   its own targets: no 1.0 cell moved, removed or resized, at most 100 cells
   added besides fill, and no negative slack in either mode at any corner.
+
+The 1 GHz grade
+---------------
+
+A faster core of the family runs its front end at 1,000 ps and needs release
+1.1's predictor as a drop-in: the same function, the same outline, the same
+pin positions and pin order. We build this grade from 1.1's RTL, in its own
+build folder and with its own constraints and settings, while 1.0 and 1.1
+stay the 850 MHz grade and build unchanged.
+
+Specification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures that differ from the 850 MHz grade are in bold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz (1.0, 1.1)
+     - 1 GHz
+   * - ``clk`` period at SS, 0.63 V, 100 C, 5% OCV
+     - 1,176 ps
+     - **1,000 ps**
+   * - Uncertainty, setup and hold
+     - 35 ps, 8 ps
+     - 35 ps, 8 ps
+   * - Input delay on the request
+     - 470 ps
+     - **400 ps**
+   * - Input delay on resolve and squash
+     - 645 ps
+     - **549 ps**
+   * - Output delay on prediction and ready outputs
+     - 530 ps
+     - **451 ps**
+   * - ``ring_clk``, ring ports, scan shift
+     - 10 ns, 5 ns, 100 MHz
+     - 10 ns, 5 ns, 100 MHz
+   * - Macro power for the IR-drop limit (256x64, 128x64)
+     - 1.8 mW, 1.1 mW
+     - **2.12 mW, 1.30 mW**
+   * - Static IR drop per rail
+     - 2%
+     - 2%
+   * - Die
+     - 233.82 x 156.60 um
+     - the same, at most 36,617 um2
+   * - Latency, throughput
+     - 5 cycles, one lookup a cycle
+     - 5 cycles, one lookup a cycle
+   * - Insertion, skew over every sink at SS, TT and FF
+     - 350 ps, 80 ps
+     - 350 ps, 80 ps
+   * - SLVT share of cells
+     - 35%
+     - 35%
+
+The port budgets keep their share of the cycle, since fetch, decode and the
+branch unit of the faster core also run at 1,000 ps. The macro powers scale
+with the clock.
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The source is 1.1's patched copy, with the grade's own patches applied
+  after the fold's. The grade has no RTL patch of its own so far, so its RTL
+  is 1.1's and its bench runs are 1.1's with a core period of 1 ns.
+- The stages are those of 1.0, run with the settings in ``flow/1ghz.tcl``
+  and the constraints in ``constraints/1ghz``. The floorplan script, the
+  macro placement, the pins and the grid settings are 1.0's, so the outline
+  and every pin position come out as in 1.1.
+- Synthesis targets 1,000 ps and maps to LVT only. Release 1.0's worst path
+  ran through RVT cells at 176 ps of slew (run r19). Repair after placement
+  may use RVT on paths with slack and SLVT where a path needs it. The
+  project's count holds SLVT to 35% of cells.
+- The clock tree is 1.0's structure. Hold at FF is repaired after the tree,
+  at global route and, for the last endpoints, in the routed ECO stage, which
+  times both modes at SS and FF.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Estimates at SS, 0.63 V, 100 C, for 1,000 ps with 35 ps of uncertainty,
+before 5% OCV, next to the worst slack of each class after placement of run
+r21 (ideal clocks, placement parasitics, before timing repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate (ps)
+     - r21 placed slack (ps)
+   * - Request port (400) to the south input registers
+     - 520
+     - +392.7
+   * - Input and history registers through hash and port mux to the
+       farthest macro address pin
+     - 560
+     - +27.6
+   * - SRAM clock to the read registers (access 218 plus 10% typical-only
+       derate)
+     - 440
+     - +519.8
+   * - Read registers to score registers
+     - 930
+     - -112.1 (12 endpoints)
+   * - Scores to pick registers
+     - 620
+     - +48.1
+   * - Update to the macro write data
+     - 700
+     - +153.5
+   * - Resolve port (549) to the east input registers
+     - 670
+     - +255.6
+   * - Registers to the ports (451 budget)
+     - 110
+     - +129.2
+
+The sum from the read registers to the score registers is the one class that
+fails at placement. It crosses from the side channels to the centre through
+fourteen weights' worth of carry-save levels, and r21's worst path there
+spends about 100 ps in two placement buffers on one read register's fanout
+and two long wires. Repair after the tree sizes these drivers and may use
+SLVT on the path. If it cannot close the class, the next step is placement of
+the side-channel partial sums, and only then a change of RTL in the grade's
+own patch set, with the latency kept at 5 cycles.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock, so 1.1's 99.95 mW at the TT workload
+becomes about 118 mW at 1 GHz before the cells' change from RVT to LVT.
+Drop grows with current, so 1.1's 1.79% on the worst rail would be about
+2.1% on 1.0's grid. The grid is strengthened below M8 where the drop map of
+1.1 puts the loss, so that the M9 straps, which are the block's supply pins,
+keep their places.

@@ -64,11 +64,16 @@ $(FLOW_DIR)/reports/synth_vt.rpt: $(FLOW_DIR)/1_synth.v
 	@cat $@
 
 # FLOORPLAN
+# A grade may run a script of its own that sources flow/floorplan.tcl and
+# changes its result.
+FLOW_FLOORPLAN ?= floorplan
+FLOW_FLOORPLAN_EXTRA = $(filter-out flow/floorplan.tcl,flow/$(FLOW_FLOORPLAN).tcl)
+
 $(FLOW_DIR)/2_floorplan.key: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/reports/synth_vt.rpt flow-key-force
-	$(call flow_key,$< $(FLOW_SETUP) $(FLOW_CHECKS) flow/floorplan.tcl $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(FLOW_OVERRIDES))
+	$(call flow_key,$< $(FLOW_SETUP) $(FLOW_CHECKS) flow/floorplan.tcl $(FLOW_FLOORPLAN_EXTRA) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(FLOW_OVERRIDES))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.key
-	$(call flow_openroad,2_floorplan,floorplan)
+	$(call flow_openroad,2_floorplan,$(FLOW_FLOORPLAN))
 
 # POWER GRID
 $(FLOW_DIR)/3_pdn.key: $(FLOW_DIR)/2_floorplan.odb flow-key-force
@@ -160,6 +165,7 @@ flow-clean:
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+HANDOFF_MODE_SDC ?= constraints/itp_%.sdc
 HANDOFF_VIEWS = $(HANDOFF_DIR)/itp.gds $(HANDOFF_DIR)/itp.lef $(HANDOFF_DIR)/itp.v \
   $(HANDOFF_DIR)/itp.spef $(HANDOFF_DIR)/itp.pin_order \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itp_$(corner).lib $(HANDOFF_DIR)/itp_$(corner)_min.lib) \
@@ -198,7 +204,7 @@ $(HANDOFF_DIR)/itp_%.lib $(HANDOFF_DIR)/itp_%_min.lib: $(HANDOFF_DIR)/itp_%.key
 	  -log $(FLOW_DIR)/logs/timing_model_$*.log flow/timing_model.tcl
 
 $(HANDOFF_DIR)/itp_%.sdc: $(HANDOFF_DIR)/sdc_%.key
-	HANDOFF_DIR=$(HANDOFF_DIR) FLOW_SDC=constraints/itp_$*.sdc $(FLOW_OPENROAD) -threads $(FLOW_THREADS) -exit -no_init \
+	HANDOFF_DIR=$(HANDOFF_DIR) FLOW_SDC=$(subst %,$*,$(HANDOFF_MODE_SDC)) $(FLOW_OPENROAD) -threads $(FLOW_THREADS) -exit -no_init \
 	  -log $(FLOW_DIR)/logs/handoff_$*.log flow/handoff_constraints.tcl
 
 $(HANDOFF_DIR)/sdc_%.key: $(FLOW_DIR)/6_final.odb flow-key-force

@@ -46,7 +46,14 @@ foreach inst [$floorplan_block getInsts] {
 set utilization [expr {$used / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 set problems {}
-if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+# A grade built in another grade's outline reports its utilization and must
+# stay under the placement density.
+if {[info exists utilization_reported]} {
+  if {$utilization > $place_density} {
+    lappend problems [format "utilization %.1f%% is over the placement density of %.0f%%" \
+      [expr {100 * $utilization}] [expr {100 * $place_density}]]
+  }
+} elseif {abs($utilization - $core_utilization) > $utilization_tolerance} {
   lappend problems [format "utilization %.1f%% is not within %.0f points of %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $core_utilization}]]
 }

@@ -326,8 +326,8 @@ the grade's placed database of run r21 at hand.
      - medium
      - The table gives the measured slack of each class after placement and
        after the tree, and names the index stage and the pick as the
-       classes at risk. The ready outputs keep 1.1's logic, with 86 ps or
-       more of slack.
+       classes at risk. The ready outputs keep 1.1's logic, with about
+       200 ps of slack after the tree (run r22).
      - ``scripts/path_classes.tcl`` after placement and after the tree
        (runs r21, r22)
    * - 30

@@ -516,72 +516,109 @@ How the grade is built
   after the fold's. The grade has no RTL patch of its own so far, so its RTL
   is 1.1's and its bench runs are 1.1's with a core period of 1 ns.
 - The stages are those of 1.0, run with the settings in ``flow/1ghz.tcl``
-  and the constraints in ``constraints/1ghz``. The floorplan script, the
-  macro placement, the pins and the grid settings are 1.0's, so the outline
-  and every pin position come out as in 1.1.
-- Synthesis targets 1,000 ps and maps to LVT only. Release 1.0's worst path
-  ran through RVT cells at 176 ps of slew (run r19). Repair after placement
-  may use RVT on paths with slack and SLVT where a path needs it. The
-  project's count holds SLVT to 35% of cells.
+  and the constraints in ``constraints/1ghz``. The outline, every pin
+  position, the macro columns and their orientations come out as in 1.1.
+- Synthesis targets 1,000 ps and maps to LVT only, because 1.0's worst path
+  ran through RVT cells at 176 ps of slew (run r19). Repair may use SLVT
+  where a path needs it, never RVT, and the project's count holds SLVT to
+  35% of the cells other than taps, fill and decap.
+- The floorplan step of the grade (``flow/1ghz_floorplan.tcl``) runs the
+  1.0 script and then exchanges the places of weight tables 0 to 11, so
+  that column WA holds tables 0 to 2, WB 3 to 5, EB 6 to 8 and EA 9 to 11.
+  The adder forms its first carry-save level from tables 3c to 3c+2, and
+  1.0's order (table t in column t mod 4) made every such group cross the
+  die (run r21). The 850 MHz grade keeps its order, since its layout is
+  released.
+- The grid has M5 straps at 3.6 um and M7 straps at 10.8 um, against 5.4 and
+  21.6 um in 1.0. M8 and M9 are 1.0's, so the block's supply pins do not
+  move. The Power and supply section below derives the change.
 - The clock tree is 1.0's structure. Hold at FF is repaired after the tree,
   at global route and, for the last endpoints, in the routed ECO stage, which
   times both modes at SS and FF.
+- The grade's mission mode has its own constraints. Its shift mode differs
+  from 1.0's only in the reset and crossing bounds, which are one core period
+  (1,000 ps) in both modes. The ECO stage's measurement of the shift mode
+  reads 1.0's shift file, whose bounds are 1,176 ps, so the grade's sign-off
+  is the check of those bounds in shift mode.
 
 Budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-Estimates at SS, 0.63 V, 100 C, for 1,000 ps with 35 ps of uncertainty,
-before 5% OCV, next to the worst slack of each class after placement of run
-r21 (ideal clocks, placement parasitics, before timing repair).
+The budgets of 1.0 were estimates before any layout. For the grade we take
+each path class's slack from ``scripts/path_classes.tcl`` at SS with 5% OCV
+and 35 ps of uncertainty: after placement with ideal clocks and before timing
+repair, in run r21 (1.0's table order) and run r22 (the grade's order), and
+after the tree with propagated clocks and repair, in run r22.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Estimate (ps)
-     - r21 placed slack (ps)
+   * - Path class
+     - r21 placed (ps)
+     - r22 placed (ps)
+     - r22 after the tree (ps)
    * - Request port (400) to the south input registers
-     - 520
      - +392.7
-   * - Input and history registers through hash and port mux to the
-       farthest macro address pin
-     - 560
-     - +27.6
-   * - SRAM clock to the read registers (access 218 plus 10% typical-only
-       derate)
-     - 440
-     - +519.8
-   * - Read registers to score registers
-     - 930
-     - -112.1 (12 endpoints)
-   * - Scores to pick registers
-     - 620
-     - +48.1
-   * - Update to the macro write data
-     - 700
-     - +153.5
-   * - Resolve port (549) to the east input registers
-     - 670
+     - +385.0
+     - +302.2
+   * - Resolve and squash ports (549) to the east input registers
      - +255.6
+     - +243.9
+     - +198.3
+   * - Input and history registers through hash and port mux to the macro
+       address pins
+     - +27.6
+     - +3.2
+     - +10.2
+   * - SRAM clock to the read registers (access 218 ps plus the 10% derate
+       of the typical-only view)
+     - +519.8
+     - +519.9
+     - +458.7
+   * - Read registers to score registers
+     - -112.1 (12 endpoints)
+     - -27.2 (4 endpoints)
+     - +3.4
+   * - Scores to pick registers
+     - +48.1
+     - +40.7
+     - +21.6
+   * - Update to the macro write data
+     - +153.5
+     - +114.0
+     - +112.7
    * - Registers to the ports (451 budget)
-     - 110
      - +129.2
+     - +211.8
+     - +203.5
 
-The sum from the read registers to the score registers is the one class that
-fails at placement. It crosses from the side channels to the centre through
-fourteen weights' worth of carry-save levels, and r21's worst path there
-spends about 100 ps in two placement buffers on one read register's fanout
-and two long wires. Repair after the tree sizes these drivers and may use
-SLVT on the path. If it cannot close the class, the next step is placement of
-the side-channel partial sums, and only then a change of RTL in the grade's
-own patch set, with the latency kept at 5 cycles.
+The sum from the read registers to the score registers is the class that
+sets the clock. Its path runs from a read register's clock to output (64 ps)
+through fourteen weights' carry-save levels and the final adder, about 900 ps
+of logic and wire. With 1.0's table order each group of three crossed the
+die, and the exchange of table places took 85 ps off its worst path before
+repair. The index stage and the pick are the classes at risk after it, with
+about 10 and 20 ps after the tree. Repair after the tree closed every class
+with 147 SLVT cells (0.37%) and no RTL change. ``req_ready`` and
+``rslv_ready`` pass the synchronized reset's buffers as well as their gate,
+as in 1.1, and keep about 200 ps.
 
 Power and supply
 ~~~~~~~~~~~~~~~~
 
-Dynamic power rises with the clock, so 1.1's 99.95 mW at the TT workload
-becomes about 118 mW at 1 GHz before the cells' change from RVT to LVT.
-Drop grows with current, so 1.1's 1.79% on the worst rail would be about
-2.1% on 1.0's grid. The grid is strengthened below M8 where the drop map of
-1.1 puts the loss, so that the M9 straps, which are the block's supply pins,
-keep their places.
+Dynamic power rises with the clock. The sign-off's power analysis adds the
+specification's macro power to the macros' own Liberty power, and both scale
+with the clock, so 1.1's 99.95 mW at the TT workload becomes about 118 mW at
+1 GHz. On 1.1's grid, 1.1's drop map with its currents scaled to that power
+reads 2.06% on VDD and 2.10% on VSS, over the 2% limit (run r21).
+
+The two rails lose their drop in different places. On VSS the worst points
+are the target macros of column TB: their own M4 bars carry the current
+sideways to the one M7 strap of each net above them, and M6 to M8 add about
+as much again. On VDD the worst point is the clock tree's BUFx24 cells beside
+the halo of column EB, where the M1 and M2 rails run 5.5 um to the next M5
+strap. Twice the M7 straps fix the first and M5 straps at two thirds of the
+pitch fix the second. With both, the same scaled analysis on 1.1's placement
+reads 1.21% and 1.38%. Neither change alone is enough (1.72% and 1.53% with
+the M7 straps alone, 1.86% and 2.08% with the M5 straps alone). The straps
+take about 14% of the M7 tracks instead of 7%, and 11% of M5's instead of 7%.

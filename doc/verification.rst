@@ -572,6 +572,25 @@ and so must any of bits 1 to 11: the change XORs every tag and index with one
 constant, and the cleared memories cannot tell that apart, as for the
 inverted fold step of table 10 above.
 
+The 1 GHz grade
+---------------
+
+The grade's RTL, model, bench and run list are release 1.1's, and the run
+list passes ``+period_ns=1.0`` to every run. ``make 1ghz-function``
+(``signoff run signoff/itp_1ghz.toml --only lock,design,bench,coverage,mutants``,
+6 threads) passed every run at 1 ns: 100% lookup rate, latency 5 cycles,
+4,310 bench cycles in the workload, and 100% of lines and branches.
+
+The main mutant draw met both bars with one survivor more than at 1,176 ps:
+the condition ``cfg_req & cfg_ack_synced`` of ``u_ring`` stuck at 1, so the
+configuration request falls one ring cycle after it rises instead of after
+the acknowledge. At 1 ns the core sees the shortened request and
+acknowledges it within that ring cycle, so the transfer completes and the
+ports show no difference in any run. At 1,176 ps the same draw catches it.
+We have not shown it equivalent at every phase of the two clocks. The bench
+is the released one and is held unchanged for the grade, so no test was
+added, and the survivor stays listed.
+
 Open points and the readings taken
 ----------------------------------
 

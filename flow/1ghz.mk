@@ -45,26 +45,10 @@ $(GHZ_DIR)/design.json: $(GHZ_DIR)/source.key
 
 # STAGES
 # Each target runs the stage of flow/flow.mk with the grade's variables.
-1ghz-synth: 1ghz-source
-	$(GHZ_MAKE) synth
+GHZ_STAGES = synth place cts groute route eco gds
 
-1ghz-place: 1ghz-source
-	$(GHZ_MAKE) place
-
-1ghz-cts: 1ghz-source
-	$(GHZ_MAKE) cts
-
-1ghz-groute: 1ghz-source
-	$(GHZ_MAKE) groute
-
-1ghz-route: 1ghz-source
-	$(GHZ_MAKE) route
-
-1ghz-eco: 1ghz-source
-	$(GHZ_MAKE) eco
-
-1ghz-gds: 1ghz-source
-	$(GHZ_MAKE) gds
+$(addprefix 1ghz-,$(GHZ_STAGES)): 1ghz-%: 1ghz-source
+	$(GHZ_MAKE) $*
 
 1ghz-handoff: 1ghz-gds
 	$(GHZ_MAKE) handoff

@@ -533,13 +533,16 @@ How the grade is built
   21.6 um in 1.0. M8 and M9 are 1.0's, so the block's supply pins do not
   move. The Power and supply section below derives the change.
 - The clock tree is 1.0's structure. Hold at FF is repaired after the tree,
-  at global route and, for the last endpoints, in the routed ECO stage, which
-  times both modes at SS and FF.
+  at global route and, for the last endpoints, in the routed ECO stage. The
+  grade's ECO driver (``flow/1ghz_eco.tcl``) is 1.0's with one change: each
+  round repairs in mission mode and then in shift mode, each with its own
+  delay cells, before the one window route. In shift mode the input ports
+  are timed from that mode's mean clock arrival, and after the first round of
+  run r22 three of them missed hold by 4.5 ps at FF, which mission-mode
+  repair never sees.
 - The grade's mission mode has its own constraints. Its shift mode differs
   from 1.0's only in the reset and crossing bounds, which are one core period
-  (1,000 ps) in both modes. The ECO stage's measurement of the shift mode
-  reads 1.0's shift file, whose bounds are 1,176 ps, so the grade's sign-off
-  is the check of those bounds in shift mode.
+  (1,000 ps) in both modes.
 
 Budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~

@@ -759,3 +759,55 @@ What the parent sees change:
   beside the new wires).
 - The SDC of both modes is unchanged, since it already budgeted every bit of
   ``req_pc``.
+
+The 1 GHz grade (release 2.0)
+-----------------------------
+
+Release 2.0 is the 1 GHz grade of the block, for the family's faster core. It
+has 1.1's function and drops into 1.1's place: the outline, every signal pin
+position and the pin order are 1.1's (``scripts/compare_abstract`` and the
+grade's sign-off compare them). Its views are in ``handoff/1ghz/``, and its
+build is ``make 1ghz`` (plan, The 1 GHz grade).
+
+What the parent sees change:
+
+- ``clk`` runs at 1,000 ps. The port budgets are 400 ps of input delay on the
+  request, 549 ps on resolve and squash, and 451 ps of output delay on the
+  prediction and both ready outputs. The ring, the scan ports in ``shift``
+  and the resets keep their budgets, and the reset and crossing bounds are
+  one core period, 1,000 ps. The grade's constraints are in
+  ``constraints/1ghz/`` and its hand-off SDC files in ``handoff/1ghz/``.
+- The timing models of the grade are in ``handoff/1ghz/`` and agree with the flat block at SS, TT and FF
+  (``scripts/check_timing_model``, run r22). Read as the largest entry of
+  each table, the setup requirement of ``req_pc`` at SS falls from 106.1 ps
+  to -59.8 ps, since the grade's request path is faster, and the hold
+  requirements at FF rise by up to 35 ps on the east inputs
+  (``squash_next``, 99.7 to 135.8 ps) and by 13 ps on ``req_pc`` (124.6 to
+  137.6 ps), since the grade's input paths are faster at FF too. The
+  models have 1.1's 201 pins and 318 arcs at each corner.
+- Clock insertion over every sink of the grade's final database is 320.5 ps
+  at SS, 258.8 ps at TT and 222.5 ps at FF at the latest ``clk`` sink (a
+  target macro's clock pin), with 68.1, 60.7 and 55.9 ps of skew over 6,917
+  sinks. ``ring_clk`` has 139.2 ps and 19.9 ps of skew at SS (run r22,
+  ``scripts/clock_report.tcl``). 1.1 had 310.8 ps and 67.8 ps on ``clk``
+  at SS.
+- The supply pins do not move: the M9 straps are 1.1's. Inside the block
+  the M5 straps stand at 3.6 um and the M7 straps at 10.8 um (5.4 and 21.6 um
+  in 1.1), under the abstract's M1 to M7 obstruction. The abstract differs
+  from 1.1's in the M8 obstructions only: the block's M8 straps reach the last M7
+  strap, so the ``VSS`` straps now end at x 230.176 um instead of 223.876 um
+  and the ``VDD`` straps at 231.072 um instead of 226.676 um. A parent that
+  ran its own M8 between the block's straps east of x 223 um must move it.
+  The outline, the 199 signal pins and the M9 supply pins are byte for byte
+  1.1's (``scripts/compare_abstract``, run r22).
+- Power at the TT workload is 117.69 mW (1.1: 99.95 mW). The macros draw
+  102.23 mW, the clock tree 4.92, the flops 6.15 and the other logic 4.39,
+  with 2.90 mW of leakage (run r22). The block's own static drop is 1.38%
+  (9.7 mV) on ``VSS``, its worst rail, and 1.22% (8.5 mV) on ``VDD``, fed
+  over its M9 pins as in 1.1. That leaves the parent 0.62% (4.3 mV) of the
+  2% for its own grid. The sign-off adds the specification's macro powers
+  (2.12 mW for each weight macro and 1.30 mW for each target macro) to the
+  macros' own Liberty power, which also scales with the clock. The macro
+  figures rest on typical-only views, so the power and drop figures are
+  estimates.
+- 96 copies draw about 11.3 W, about 16.1 A at 0.70 V at the workload.

@@ -31,3 +31,12 @@ release build and the worst paths.
      - address bits 45:21 folded into the tag, by a functional ECO on the
        routed database of 1.0 (patches in ``eco/fold``); timing models in
        ``handoff/1.1/``, abstract and pin order those of 1.0
+   * - 2.0
+     - 35c3406
+     - 2026-12-23
+     - ``make 1ghz-signoff``
+     - ``runs/r22_release_2_0.rst``
+     - the 1 GHz grade: 1.1's RTL built from RTL to GDS at 1,000 ps in 1.1's
+       outline, pin positions and pin order, with its own settings,
+       constraints, floorplan step and ECO driver; views in
+       ``handoff/1ghz/``

@@ -15,6 +15,22 @@ itp,setup_slack_ns,0.00639
 itp,synth_cells,36081
 itp,timed_endpoints,33148
 itp,wire_length_um,351429
+itp_1ghz,bench_cycles,4310
+itp_1ghz,bench_latency_cycles,5
+itp_1ghz,bench_lookup_rate_pct,100
+itp_1ghz,cell_area_um2,6078.96
+itp_1ghz,core_area_um2,35777.6
+itp_1ghz,die_area_um2,36616.2
+itp_1ghz,excepted_endpoints,972
+itp_1ghz,exceptions,10
+itp_1ghz,hold_slack_ns,0.006991
+itp_1ghz,max_delays_ns,1
+itp_1ghz,period_ns,1
+itp_1ghz,power_mw,117.694
+itp_1ghz,setup_slack_ns,0.003746
+itp_1ghz,synth_cells,36232
+itp_1ghz,timed_endpoints,33410
+itp_1ghz,wire_length_um,344523
 itp_fold,bench_cycles,4107
 itp_fold,bench_latency_cycles,5
 itp_fold,bench_lookup_rate_pct,100

@@ -364,3 +364,26 @@ marker count.
      - 0
      - 5,918.2 (routed)
      - r20_release_1_1
+   * - r21
+     - 1 GHz grade, working tree after 53077bc
+     - 14
+     - clock tree (placement -112.1 ps before repair)
+     - +2.9 (tree estimate)
+     - 0.0
+     - 
+     - 
+     - 
+     - 5,193.7 (synthesis)
+     - r21_1ghz_first_placement
+   * - r22
+     - 1 GHz grade, clean clone of 20c1e29, brought to 339c86c and 35c3406
+     - 14
+     - release 2.0, SIGNOFF PASS (28 passed) with ``make 1ghz-signoff``;
+       ``--release`` SIGNOFF PASS (30 passed)
+     - +3.7 (sign-off)
+     - 0.0
+     - +7.0 (sign-off)
+     - 0
+     - 0
+     - 6,079.0 (routed)
+     - r22_release_2_0

@@ -6,8 +6,9 @@ by a perceptron over 14 weight tables (256 x 64 SRAMs) and an 8-way, 128-set tar
 cache (128 x 64 SRAMs). The branch unit resolves each prediction by its record ID,
 mispredicted and low-margin ones train the weights, and a squash removes wrong-path
 predictions and restores the path history exactly. A register ring carries the
-configuration and event counters. The block is one flat level in ASAP7 at 850 MHz
-(1,176 ps).
+configuration and event counters. The block is one flat level in ASAP7, in two
+speed grades of one outline and pin order: 850 MHz (1,176 ps, releases 1.0 and
+1.1) and 1 GHz (1,000 ps, release 2.0).
 
 ![itp 1.1, routed, without fill](runs/layout_final.png)
 
@@ -26,6 +27,7 @@ signed it off.
 |---|---|---|
 | 1.0 | 35af58c | the whole block from RTL to GDS (`make signoff`, run r18, rebuilt in r19) |
 | 1.1 | 4e23de4 | 1.0 with address bits 45:21 folded into the tag, by an ECO on 1.0's routed database (`make fold-signoff`, run r20) |
+| 2.0 | 35c3406 | the 1 GHz grade: 1.1's RTL built from RTL to GDS at 1,000 ps in 1.1's outline, pins and pin order (`make 1ghz-signoff`, run r22) |
 
 Release 1.0 read only `req_pc[20:2]`, so two branches 2 MB apart aliased.
 Release 1.1 XORs bits 45:21 onto bits 20:9 ahead of the request register
@@ -37,15 +39,18 @@ wire kept.
 
 ## Status
 
-**SIGNOFF PASS for both releases.** Release 1.0 is signed off by `make signoff` in
+**SIGNOFF PASS for all three releases.** Release 1.0 is signed off by `make signoff` in
 two clean clones (run r18) and again in a third (run r19, 29 checks passed,
 byte-identical hand-off views and the same figures), and under `signoff run
 --release` (r18, 30 passed). Release 1.1 is signed off by `make
 fold-signoff` and by `signoff run signoff/itp_fold.toml --release` in the
 clone of r19 (run r20: `make fold-signoff` SIGNOFF PASS with 30 checks passed and every own check passed, then the release run SIGNOFF PASS with 31 passed), with equivalence proved against the
-patched RTL and the frozen table met.
+patched RTL and the frozen table met. Release 2.0, the 1 GHz grade, was built
+from RTL in a clean clone by `make 1ghz` and signed off there (run r22): `make
+1ghz-signoff` SIGNOFF PASS with 28 checks passed and every own check passed,
+then `signoff run signoff/itp_1ghz.toml --release` SIGNOFF PASS with 30 passed, the lock check and the record included. Its stage keys leave every 1.0 and 1.1 stage as it was (r22).
 
-CI (`.ci/run`) on a clean clone of 192f543 passed 25 checks and failed none, in 24 min 45 s at 8 threads, beside the 6-thread sign-off of 1.1; the later commits change documents and run records only.
+CI (`.ci/run`) on a clean clone of 35c3406 passed 28 checks and failed none, in 21 min 11 s at 6 threads, beside the 8-thread release run of 2.0; the later commits change documents and run records only.
 
 Closed:
 
@@ -72,6 +77,12 @@ Closed:
 - The worst setup and hold paths of each mode at SS and FF
   (`runs/r19_worst_paths.txt`), and three further DRC draws on 1.0's GDS
   (r19).
+- The 1 GHz grade (release 2.0): the plan's grade section, reviewed before
+  its first full run (review rows 25 to 31), the path classes read after
+  placement and fixed at their cause (table order of the floorplan, no RVT in
+  repair), the grid strengthened from 1.1's drop map, hold repaired in the
+  ECO in both modes, 287 SLVT cells, and views in `handoff/1ghz/` whose
+  outline, signal pins and pin order are 1.1's.
 
 Open:
 
@@ -89,36 +100,48 @@ Open:
 - Against r16's clones at a path of another length, two 1.0 databases differ
   in a few hundred bytes of one table's order, with equal logs, nets and
   geometry (r18), so the checksums of r19 hold for a path of its length.
-- The scan wire is about 2,650 um a chain; the 1.0 ECO's delay cells are timed
-  in `func` mode only; SRAM timing and power rest on typical-only models, so
-  those figures are estimates.
+- The scan wire is about 2,650 um a chain; the 1.0 ECO's delay cells are
+  chosen from `func` mode only (the grade's ECO repairs both modes); SRAM
+  timing and power rest on typical-only models, so those figures are
+  estimates.
+- The grade's main mutant draw at 1 ns leaves one survivor more than at
+  1,176 ps (`cfg_req` released before the acknowledge, `doc/verification.rst`).
+  The bench is held as released for the grade, so no test was added.
+- The grade's abstract differs from 1.1's in its M8 obstructions, which
+  reach 6.3 and 4.4 um further east (integration notes); its signal pins,
+  outline and M9 supply pins are 1.1's.
+- Releases 1.0 and 1.1 keep the table order whose carry-save groups cross
+  the die (review row 25), because their layout is released. Only the grade
+  places each group's tables in one column.
 
 
-The figures below are those of release 1.1 (run r20) unless a row says
-otherwise.
+The 850 MHz figures below are those of release 1.1 (run r20) and the 1 GHz
+figures those of release 2.0 (run r22), unless a cell says otherwise.
 
 ## Targets
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +6.4 ps routed and extracted (`signoff` slack, both modes) | r20 (1.0: +6.4 ps, r19) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +7.6 ps (`signoff` slack, both modes) | r20 (1.0: +7.6 ps, r19) |
-| ring clock | 10 ns, asynchronous | constrained, crossings bounded at 1,176 ps; `signoff` crossings pass | r20 |
-| lookup rate | 100% | 100% | bench `workload`, r20 |
-| latency, accept to prediction | at most 5 cycles | 5 in every run | bench, all runs, r20 |
-| clock insertion delay | at most 350 ps | `clk` 310.8 ps at SS, 246.4 ps at TT, 208.9 ps at FF, extracted over every sink; `ring_clk` 144.8 ps at SS (equal to 1.0, whose tree the ECO keeps) | r20 |
-| clock skew | at most 80 ps | `clk` 67.8 ps at SS, 57.2 ps at TT, 51.1 ps at FF; `ring_clk` 14.9 ps at SS | r20 |
-| SLVT share | at most 35% of cells | 0.00% | r20 |
-| outline | 3:2 rectangle, 50% starting utilization | frozen 231.66 x 154.44 um core, 50.0%; die 233.82 x 156.60 um, 36,616 um2 against the goal of 36,617 | r20 |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no routing or deck marker | r20 |
-| static IR drop | at most 2% per rail | 1.79% (12.5 mV) on the worst rail at 99.95 mW (TT workload, macro powers as specified), fed over the M9 supply pins | r20 |
-| cell count | planned about 39,000 placed cells at 14 tables (first estimate 48,000) | 1.1: 38,788 placed cells (the final netlist without taps, fill and decap), 36,181 in the patched copy's synthesized netlist; 1.0: 38,738 and 36,081 (r19, which defines each count) | r19, r20 |
-| ECO of 1.1 | no 1.0 cell moved, removed or resized; at most 100 cells added besides fill; stage under an hour at 6 threads | 0 moved, 0 removed, 0 resized, 50 added (61 filler cells replaced by 105 others, which sign-off's count leaves out), 87 nets rerouted; ECO stage 407 s | r20 |
-| scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist | r20 |
-| clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 540 ICGx5 copies at their flop groups | r19 |
-| mutants | 85% of 30, 70% of 20 in control | 1.0: 28 of 30 and 20 of 20 in the main draw; 1.1: 28 of 30 and 20 of 20 in the main draw, 30 of 30 and 19 of 20 with `--seed 7` | CI, `doc/verification.rst` |
-| four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and both final netlists | `scripts/check_reset`, r19, r20 |
-| coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) on 1.0 and 1.1 | CI |
+| target | specification, 850 MHz | 1.1 (850 MHz), measured | specification, 1 GHz | 2.0 (1 GHz), measured |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +6.4 ps routed and extracted (`signoff`, both modes; 1.0 the same, r19) | 1,000 ps, slack >= 0 | +3.7 ps routed and extracted (`signoff` slack, both modes) (r22) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps (`signoff`, both modes) | slack >= 0 | +7.0 ps (`signoff` slack, both modes), after 13 ECO delay cells timed in both modes |
+| ring clock | 10 ns, asynchronous | crossings bounded at 1,176 ps; `signoff` crossings pass | 10 ns | crossings bounded at 1,000 ps; `signoff` crossings pass |
+| port budgets | 470 / 645 ps in, 530 ps out | met in `signoff` | 400 / 549 ps in, 451 ps out | met in `signoff` |
+| lookup rate | 100% | 100% (bench `workload`) | 100% | 100% (bench `workload` at 1 ns) |
+| latency, accept to prediction | at most 5 cycles | 5 in every run | at most 5 cycles | 5 in every run |
+| clock insertion delay | at most 350 ps | `clk` 310.8 ps at SS, 246.4 ps at TT, 208.9 ps at FF, extracted over every sink; `ring_clk` 144.8 ps at SS | at most 350 ps | `clk` 320.5 ps at SS, 258.8 ps at TT, 222.5 ps at FF, extracted over every sink; `ring_clk` 139.2 ps at SS |
+| clock skew | at most 80 ps | `clk` 67.8 ps at SS, 57.2 ps at TT, 51.1 ps at FF; `ring_clk` 14.9 ps at SS | at most 80 ps | `clk` 68.1 ps at SS, 60.7 ps at TT, 55.9 ps at FF; `ring_clk` 19.9 ps at SS |
+| SLVT share | at most 35% of cells | 0.00% | at most 35% of cells | 0.71% of the cells other than taps (287 cells); LVT 99.33% of all cells, RVT only the 13 ECO delay cells |
+| outline | 3:2 rectangle, 50% starting utilization | frozen 231.66 x 154.44 um core, 50.0%; die 233.82 x 156.60 um, 36,616 um2 against the goal of 36,617 | 1.1's die, at most 36,617 um2, 1.1's pin positions and order | 1.1's core and die (36,616 um2), 50.07% starting utilization; outline and 199 signal pins equal to 1.1's abstract, pin order equal |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no routing or deck marker | the same | signals on M2 to M7 (1,154 um on M7), clocks on M4 to M7; no routing or deck marker |
+| static IR drop | at most 2% per rail (macros 1.8 / 1.1 mW) | 1.79% (12.5 mV) on the worst rail at 99.95 mW (TT workload), fed over the M9 supply pins | at most 2% per rail (macros 2.12 / 1.30 mW) | 1.38% (9.7 mV) on VSS and 1.22% on VDD at 117.69 mW, with M5 and M7 straps added below M8 |
+| power at the TT workload | | 99.95 mW: macros 87.28, clock tree 3.98, other flops 5.24, other logic 3.46, of which leakage 2.87 | | 117.69 mW: macros 102.23, clock tree 4.92, flops 6.15, other logic 4.39, of which leakage 2.90 |
+| cell count | planned about 39,000 placed cells at 14 tables (first estimate 48,000) | 38,788 placed cells (the final netlist without taps, fill and decap), 36,181 synthesized; 1.0: 38,738 and 36,081 (r19) | at most 96,000 | 40,554 placed cells, 36,232 synthesized |
+| ECO of 1.1 | no 1.0 cell moved, removed or resized; at most 100 cells added besides fill | 0 moved, 0 removed, 0 resized, 50 added, 87 nets rerouted; ECO stage 407 s | | |
+| scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist | the same | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist |
+| clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 540 ICGx5 copies at their flop groups (1.0, r19) | the same | 63 ICGx1 in synthesis, placed as 608 ICGx5 copies |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 in the main draw (1.0 the same); 30 of 30 and 19 of 20 with `--seed 7` | the same | 27 of 30 and 20 of 20 in the main draw at 1 ns (`make 1ghz-function`) |
+| four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and both final netlists (r19, r20) | the same | none unknown on the final netlist |
+| coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) | the same | 100% and 100% at 1 ns (`make 1ghz-function`) |
 
 ## Documents
 
@@ -128,6 +151,7 @@ otherwise.
 - `doc/verification.rst`: the testbench, its runs and the reference model.
 - `doc/releases.rst`: the release list, with each release's commit and run.
 - `eco/fold/`: the patches of release 1.1 to the specification, RTL, model and benches.
+- `runs/layout_1ghz.png`: the routed 1 GHz grade without fill, drawn like the picture above (run r22).
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
@@ -156,6 +180,9 @@ as signed off.
 | `make handoff` | the hand-off views of 1.0 under `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty timing model for SS, TT and FF, the SDC of each mode and the pin order |
 | `make timing-model-check` | the hand-off timing models against the flat block's timing at SS, TT and FF |
 | `make early` | `signoff run --early` on the placed database |
+| `make 1ghz-signoff` | release 2.0, the 1 GHz grade: `make 1ghz` (the patched copy under `build/1ghz/source/`, every stage from RTL to GDS in `build/1ghz/flow/` and the views in `build/1ghz/handoff/`), the timing-model check, the abstract against 1.1's, `signoff run signoff/itp_1ghz.toml` and the project's own checks on the grade's final views |
+| `make 1ghz-synth`, `1ghz-place`, `1ghz-cts`, `1ghz-groute`, `1ghz-route`, `1ghz-eco`, `1ghz-gds`, `1ghz-handoff` | the grade's stages and views |
+| `make 1ghz-function` | the function group of `signoff` on the grade (1.1's bench at 1 ns) |
 
 A stage is redone when the content of its inputs changes. `THREADS` (default
 8, for example `make signoff THREADS=6`) sets the threads of each OpenROAD
@@ -174,8 +201,9 @@ The project's own checks, each seen failing on its bad input:
 | check | what it measures | bad input |
 |---|---|---|
 | `scripts/clock_report.tcl` | insertion from the clock pin and skew over every flop and macro clock pin, each corner, against 350 and 80 ps | the placed database, which has no tree (in CI), and `tests/cases/clock_late_sink.tcl` (run r05) |
-| `scripts/count_vt` | SLVT share of cells, at most 35% | `tests/cases/count_vt_slvt.v` (in CI) |
-| `scripts/check_floorplan.tcl` | starting utilization and 3:2 outline, macro legality and orientation, keep-outs, pin sides, scan flops, routing layers | `tests/cases/floorplan_*` (in CI) |
+| `scripts/count_vt` | SLVT share of the cells other than taps, fill and decap, at most 35% | `tests/cases/count_vt_slvt.v` (in CI) |
+| `scripts/compare_abstract` | the grade's abstract against 1.1's: outline and every signal pin's shapes | a copy of 1.1's abstract with `clk` moved (in CI) |
+| `scripts/check_floorplan.tcl` | starting utilization and 3:2 outline (for the grade, utilization under the placement density), macro legality and orientation, keep-outs, pin sides, scan flops, routing layers | `tests/cases/floorplan_*` (in CI) |
 | `scripts/check_reset` | four-state reset simulation in Icarus: no control output unknown after reset | `tests/cases/reset_*.patch` (in CI) |
 | `scripts/scan_shift` | a random pattern shifted through every chain, lengths and clocks against the chain report | `tests/cases/scan_cut_chain.sed`, `tests/cases/scan_mixed_clock.sed` (in CI) |
 | `scripts/check_timing_model` | each port's setup and hold requirement, clock to output (late and early) and the clock pins' insertion in the Liberty models, read for max and min analysis as the parent reads them, against the flat block with its SPEF, within 1 ps or 1%, at SS, TT and FF | `tests/cases/timing_model_late_output.sed` (run r16, SS) |

@@ -196,6 +196,17 @@ At 0.784 ns three ring cycles last exactly two core cycles, so the phase between
 the clocks repeats, and a crossing that needs a level to be held until it is
 acknowledged fails there for good instead of by chance.
 
+At 1 ns the same ring clock drifts against the core clock, so ``core_reset``
+ends by locking the ring clock to two thirds of the core period, whatever
+``+period_ns`` is. The lock is taken with the core drained and the ring quiet,
+after a whole ring cycle, and the first locked rising edge comes a set time
+after a rising ``clk`` edge. We use six such times, (j + 0.5)/18 of the core
+period for j = 0 to 5. A shift of a third of a core period only moves the
+pattern by one core cycle, so these cover every relation of the two clocks,
+and no ring edge comes within 1/36 of a core period of a ``clk`` edge. Each
+locked edge is placed from the start of the lock, so rounding to the 1 ps time
+step never drifts.
+
 The design review numbers refer to the table of the design review.
 
 .. list-table::
@@ -254,6 +265,9 @@ The design review numbers refer to the table of the design review.
        the first cycle each is allowed. Then scan shift for 24 cycles in
        mid-traffic, with lookups and updates due, and for 16 cycles in the
        middle of a clearing sweep, each left through both resets.
+       Last, the ring clock is locked to the core clock at six phases, and at
+       each one the core is reset for 1, 2 and 3 cycles, the configuration is
+       changed and six transfer trains are sent.
      - 10
    * - ``ring_reset``
      - Ring reset in the middle of a served frame with core traffic going on,
@@ -307,9 +321,9 @@ time for the whole set.
    * - ``repeat_resolve``
      - 3,400
      - 0.12
-   * - ``core_reset`` (sweep of 256 addresses)
-     - 16,600
-     - 0.45
+   * - ``core_reset`` (sweep of 256 addresses, six locked phases)
+     - 25,200
+     - 0.86
    * - ``ring_reset``
      - 10,200
      - 0.28
@@ -359,8 +373,12 @@ counter handshakes, within the bounds of the specification.
 
 The mutation check of sign-off (``--only lock,design,bench,mutants``) draws 30
 mutants over all modules and 20 in control logic. We ran the main draw and the
-draws of seeds 7, 11 and 23 on the current bench, each in about 5 minutes with
-4 threads.
+draws of seeds 7, 11 and 23 on the bench of release 1.1, each in about 5
+minutes with 4 threads. With the locked ring phases of ``core_reset``
+(releases 1.2 and 2.1), the main draws of 1.0, 1.1 and the grade were run
+again (``make mutants``, ``make fold-function`` and ``make 1ghz-function``,
+3 threads): each caught 28 of 30 and 20 of 20, with the two survivors of the
+table below. The draws of seeds 7, 11 and 23 were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +427,10 @@ Before the transfer window and the register sweep, seed 7 caught 29 of 30 and
    * - Ring drops the configuration request one cycle after raising it
      - survived
      - caught by ``core_reset`` (ring clock 0.784 ns)
+   * - Ring drops the configuration request one cycle after raising it, at
+       1 ns (grade)
+     - survived
+     - caught by ``core_reset`` (locked ring phases)
    * - Enable of target-cache way 6 stuck high
      - survived
      - caught by ``backpressure`` (macro check)
@@ -436,19 +458,18 @@ The survivors are left as they are, for these reasons:
   bench has no such checker. Note that the mutation check and the gate-level
   runs simulate a flattened netlist with no ``itp_clock_gate`` left in it, so a
   bound checker would not have been attached there either.
-- Armed flag of the configuration copy (main). The mutant changes the state
-  only when the core reset asserts in the one ``clk`` cycle between the core
-  seeing a configuration request and its acknowledge rising, and is released
-  while the request is still up. The core then acknowledges without loading,
-  and loads in the next handshake round. The state it leaves (copy at reset
-  values, acknowledge and armed flag low, request high) is the state that the
-  unchanged design reaches when the reset asserts one cycle later, and from
-  there both behave alike. At the ports this moves only the first rise of
-  ``req_ready``, which is where the configuration takes effect after a core
-  reset. That cycle cannot be stated exactly. It is edge ``r + 257`` while the
-  transfer ends within the clearing sweep, and later than that it depends on
-  where in the handshake round the reset falls, which the phase of ``ring_clk``
-  sets. The Reset table therefore keeps a bound, and the mutant stays listed.
+- Armed flag of the configuration copy (main). With the acknowledge stuck
+  high in it, the armed flag drops one cycle after the core sees a request
+  instead of at the acknowledge. This matters only when the core reset is low
+  at an edge that finds the request high and the acknowledge low, and is
+  released while the request is still seen, which needs a reset that the ring
+  domain does not see. The core then acknowledges without loading, and loads
+  the ring's current registers one handshake round later. At the ports this
+  moves only the first rise of ``req_ready``. The unchanged design raises it
+  at the same edge when the reset falls one cycle later, and no port shows
+  where the handshake round stands. The Reset table leaves the rise free
+  within its bound, and the mutant stays within it (see below), so no bench
+  within the specification can catch it.
 - Ring address decode of CONTROL (seed 7) is equivalent. The mutant inverts the
   register that holds "the address is CONTROL" wherever it is read, also in its
   own hold path, so between the address symbol and the last data byte it
@@ -492,13 +513,15 @@ The survivors are left as they are, for these reasons:
 None of the survivors of the main draw was caught by any of the 544 runs at
 other ring periods above. To see what the armed flag mutant does at the ports,
 we timed a one-cycle core reset from the core's synchronized configuration
-request in a scratch copy of the bench. That signal is internal, so the check
-has no place in the bench. With a ring period of 61 ns, ``req_ready`` rose 364
-or 365 cycles after ``rst_n`` with the mutant and 259 cycles without it. The
-unchanged design took 363 or 364 cycles when the reset fell one cycle later,
-and the bound of the Reset table is 634 cycles at that ratio. At 0.784 and 10
-ns both rose after 259 cycles, because the next handshake round ends within the
-clearing sweep. We also logged every first rise of ``req_ready`` in ``random``
+request in a scratch copy of the bench, 20 times at each ring period. That
+signal is internal, so the check has no place in the bench. At 1,176 ps
+``req_ready`` rose 259 cycles after ``rst_n`` at ring periods up to 37.1 ns
+with or without the mutant. With the mutant it rose after 364 to 365 cycles at
+61 ns, 596 to 597 at 100 ns and 1,191 to 1,192 at 200 ns, against bounds of
+635, 1,033 and 2,053. At 1 ns it rose after 428 cycles at 61 ns and 701 at
+100 ns, against 745 and 1,213. That is about 7 ring cycles against the 12 of
+the bound. In every case the unchanged design, reset one cycle later, rose at
+the same edge. We also logged every first rise of ``req_ready`` in ``random``
 seeds 1 to 6 at ring periods of 0.784, 10, 23.7, 37.1 and 61 ns (first edge at
 1.3 ns). All 70 rises of the unchanged design came at ``r + 257``. With the
 mutant, one rise at 61 ns came 52 cycles later, within the bound.
@@ -581,15 +604,23 @@ list passes ``+period_ns=1.0`` to every run. ``make 1ghz-function``
 6 threads) passed every run at 1 ns: 100% lookup rate, latency 5 cycles,
 4,310 bench cycles in the workload, and 100% of lines and branches.
 
-The main mutant draw met both bars with one survivor more than at 1,176 ps:
-the condition ``cfg_req & cfg_ack_synced`` of ``u_ring`` stuck at 1, so the
-configuration request falls one ring cycle after it rises instead of after
-the acknowledge. At 1 ns the core sees the shortened request and
-acknowledges it within that ring cycle, so the transfer completes and the
-ports show no difference in any run. At 1,176 ps the same draw catches it.
-We have not shown it equivalent at every phase of the two clocks. The bench
-is the released one and is held unchanged for the grade, so no test was
-added, and the survivor stays listed.
+The main mutant draw catches 28 of 30 mutants over all modules and 20 of 20 in
+control logic, as at 1,176 ps, with the same two survivors. One mutant needed
+the locked phases of ``core_reset``. With the condition ``cfg_req &
+cfg_ack_synced`` of ``u_ring`` stuck at 1, the configuration request becomes a
+pulse one ring cycle long, repeated every three ring cycles until an
+acknowledge returns. The core domain misses a pulse that holds no ``clk``
+edge. At 1 ns the 0.784 ns ring clock drifts, so a later pulse is soon sampled
+and every transfer ends within its bound. With the clocks locked, the pulse
+keeps its phase, and after 10 of the 18 locked core resets the core copy is
+never loaded::
+
+    ERROR at 19068.000 ns, cycle 19067: req_ready did not rise within 300 cycles of rst_n
+
+The other eleven runs pass on that mutant, and the unchanged RTL passes all
+twelve. ``tests/cases/itp_ring_request_one_ring_cycle.patch`` holds the change.
+Before the locked phases, the grade's draw caught 27 of 30 with this mutant
+surviving.
 
 Open points and the readings taken
 ----------------------------------

@@ -1098,6 +1098,54 @@ package itp_bench_pkg;
       ring_traffic = background;
     endtask
 
+    // LOCKED RING CLOCK
+
+    // The module runs the ring clock free until a lock is requested. A locked ring clock has three
+    // cycles in two clk cycles, and its first rising edge comes ring_lock_phase_ns after a rising
+    // clk edge, so the phase between the clocks repeats every two clk cycles.
+    int ring_lock_request = 0;
+    int ring_lock_taken = 0;
+    real ring_lock_phase_ns;
+
+    task lock_ring_clock(real phase_ns);
+      bit background = ring_traffic;
+      int guard = 0;
+      pause_and_drain();
+      ring_traffic = 0;
+      wait_ring_empty();
+      ring_lock_phase_ns = phase_ns;
+      ring_lock_request++;
+      while (ring_lock_taken != ring_lock_request && guard < 100) begin
+        run_cycles(1);
+        guard++;
+      end
+      if (ring_lock_taken != ring_lock_request)
+        fail("bench: the ring clock was not locked");
+      ring_period_ns = 2.0 * period_ns / 3.0;
+      run_cycles(ns_in_core_cycles(settle_ns()));
+      ring_traffic = background;
+      resume();
+    endtask
+
+    // At each of six phases spread over a third of a clk cycle, the core is reset for one to three
+    // cycles and the configuration is changed. With the clocks locked, a request that the core
+    // domain cannot sample is never sampled, where a drifting ring clock would soon be.
+    task locked_ring_phases();
+      for (int phase = 0; phase < 6; phase++) begin
+        lock_ring_clock((phase + 0.5) * period_ns / 18.0);
+        for (int hold = 1; hold <= 3; hold++) begin
+          drv_rst_n = 0;
+          run_cycles(hold);
+          release_core();
+          run_cycles(random_range(20, 60));
+        end
+        change_config(2'b11, (phase % 2 == 0) ? 8'h0c : 8'h50);
+        run_cycles(100);
+        transfer_trains(6);
+        run_cycles(100);
+      end
+    endtask
+
     // DIRECTED TRAINING
 
     task directed_request(int branch);
@@ -1646,6 +1694,9 @@ package itp_bench_pkg;
       run_cycles(40);
       scan_shift(16);
       run_cycles(300);
+
+      // short resets with the ring clock locked to the core clock
+      locked_ring_phases();
     endtask
 
     task ring_reset_pulse(int hold_ring_cycles, bit frame_at_release);
@@ -1902,13 +1953,36 @@ module itp_tb;
   end
 
   // By default the ring clock starts 3.3 ns late, so that its edges drift across the core clock.
+  // A lock request is taken after a whole ring cycle, and the locked clock starts at the second
+  // rising clk edge after it, so no ring phase is cut short. Each locked edge is placed from the
+  // start of the lock, so rounding to the time step never accumulates into drift.
   initial begin
+    realtime lock_start;
+    real lock_phase_ns;
+    int locked_cycles = -1;
     if (!$value$plusargs("ring_ns=%f", ring_period_ns))
       ring_period_ns = 10.0;
     if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns))
       ring_phase_ns = 3.3;
     #(ring_phase_ns);
-    forever #(ring_period_ns / 2.0) bus.ring_clk = ~bus.ring_clk;
+    forever begin
+      if (bench != null && bench.ring_lock_taken != bench.ring_lock_request) begin
+        lock_phase_ns = bench.ring_lock_phase_ns;
+        @(posedge bus.clk);
+        @(posedge bus.clk);
+        lock_start = $realtime;
+        locked_cycles = 0;
+        bench.ring_lock_taken = bench.ring_lock_request;
+      end
+      if (locked_cycles < 0) begin
+        #(ring_period_ns / 2.0) bus.ring_clk = 1;
+        #(ring_period_ns / 2.0) bus.ring_clk = 0;
+      end else begin
+        #(lock_start + lock_phase_ns + (2 * locked_cycles) * period_ns / 3.0 - $realtime) bus.ring_clk = 1;
+        #(lock_start + lock_phase_ns + (2 * locked_cycles + 1) * period_ns / 3.0 - $realtime) bus.ring_clk = 0;
+        locked_cycles++;
+      end
+    end
   end
 
   // RUN

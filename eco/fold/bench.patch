@@ -24,7 +24,7 @@
      // per-allocation bookkeeping, indexed by allocation number
      bit [45:0] alloc_pc[ALLOC_RING];
      bit [45:0] alloc_truth[ALLOC_RING];
-@@ -1122,7 +1127,7 @@
+@@ -1170,7 +1175,7 @@
  
      function void expect_entry(int branch, int way);
        bit [6:0] set = branch_pc[branch][8:2];
@@ -33,7 +33,7 @@
            model.entry_target[way][set] != branch_target[branch][0])
          fail($sformatf("bench: set %0d way %0d does not hold the entry of branch %0d", set, way, branch));
      endfunction
-@@ -1136,8 +1141,7 @@
+@@ -1184,8 +1189,7 @@
        int b = make_branch(0, 0, 0, 1);
        bit [6:0] set = {group, group[3:1] ^ SHARED_PATH[2:0]};
        bit tag_low = group[0] ^ SHARED_PATH[3];
@@ -43,7 +43,7 @@
        if (path_bits(branch_pc[b]) != SHARED_PATH || base_index(branch_pc[b]) != SHARED_BASE)
          fail($sformatf("bench: branch %h leaves the shared rows", branch_pc[b]));
        return b;
-@@ -1264,6 +1268,69 @@
+@@ -1312,6 +1316,69 @@
        directed_request(first);
      endtask
  
@@ -113,7 +113,7 @@
      // TESTS
  
      task test_workload();
-@@ -1327,6 +1394,7 @@
+@@ -1375,6 +1442,7 @@
        start_up();
        change_config(2'b11, 8'd8);
        ring_traffic = 1;

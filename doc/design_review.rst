@@ -342,3 +342,81 @@ the grade's placed database of run r21 at hand.
      - low
      - The record and the row of r21 are in ``runs/``.
      - ``runs/r21_1ghz_first_placement.rst``
+
+Review of the timing-model generator
+------------------------------------
+
+The plan of the models of releases 1.2 and 2.1 (plan, Timing models of
+releases 1.2 and 2.1) was read for failures at the limits of its tables
+before the first characterization run. The cases were worked on small
+netlists and hand-written Liberty cells from the kit's SS libraries, timed
+with ``sta``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 32
+     - With one model for each mode, ``scan_en`` has arcs in the ``shift``
+       model only. OpenSTA links the instance to the first library read and
+       maps other scenes onto its arcs. With the ``func`` model first, the
+       700 ps setup arc of a shift-only pin vanished in the shift scene
+       (Warning 1111). With the ``shift`` model first, the ``func`` scene
+       took it.
+     - high
+     - One model pair for each corner serves both modes, measured with
+       ``scan_en`` free, so that every port has the arcs of both modes. The
+       three corners must list the same pins and arcs, or the writer stops.
+     - ``scripts/check_timing_model`` in its ``func``, ``shift`` and free
+       passes (run r23); the writer's comparison of the corners' arc lists
+   * - 33
+     - The reset bounds are ``set_max_delay -ignore_clock_latency``, but the
+       figure subtracted the capture clock latency. On a small case the
+       model's required time came out 85.3 ps (one latency) later than the
+       block's, and would fall as the clock transition rises while the
+       bound stays flat. Both sides of the check used the same formula.
+     - medium
+     - The reset arcs take the delay plus the recovery time, without the
+       latency. The check compares the resets by the slack of their bound.
+     - ``scripts/check_timing_model``, ``rst_n`` and ``ring_rst_n`` at every
+       point (run r23)
+   * - 34
+     - The pass with ``scan_en`` free had no constraints of its own.
+       ``constraints/itp_shift.sdc`` holds ``scan_en`` high, and the only
+       free variant is the flow's mission-mode bound of 5,000 ps with no
+       hold check, which gives setup arcs only.
+     - medium
+     - The sessions read the ``shift`` constraints and then take the case
+       analysis off ``scan_en``, whose input delays of the shift mode then
+       give both its setup and hold arcs, to both clocks.
+     - ``scripts/check_timing_model``, free pass (run r23)
+   * - 35
+     - A check that walks all axes at once visits only the diagonal of a
+       two-axis table. The data and clock ceilings both come from the
+       320 ps pin limit, so a setup table written with its axes swapped
+       equals the right one on the diagonal, and is about 119 ps wrong at
+       data 1 ps and clock 319 ps.
+     - medium
+     - The check compares the full product of each table's axes, at grid
+       points and at midpoints.
+     - ``scripts/check_timing_model`` (run r23) and its failing case with a
+       moved table entry
+   * - 36
+     - A midpoint bar of 2% allows 11.7 ps on ``pred_valid`` at 46 fF at SS,
+       more than the 8 ps of hold uncertainty, where interpolation between
+       the kit's breakpoints errs by under 0.1 ps.
+     - low
+     - The midpoint bar is 2 ps.
+     - ``scripts/check_timing_model`` (run r23)
+   * - 37
+     - The load ceiling tested only the cells' pins. An output port has no
+       Liberty limit, so the last entry of a transition table would reach
+       about 347 ps at the port at 55 fF, SS.
+     - low
+     - The output ports take the kit's 320 ps while the ceiling is sought.
+     - ``flow/timing_model_tables.tcl`` log of each corner (run r23)

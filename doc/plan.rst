@@ -625,3 +625,149 @@ pitch fix the second. With both, the same scaled analysis on 1.1's placement
 reads 1.21% and 1.38%. Neither change alone is enough (1.72% and 1.53% with
 the M7 straps alone, 1.86% and 2.08% with the M5 straps alone). The straps
 take about 14% of the M7 tracks instead of 7%, and 11% of M5's instead of 7%.
+
+Timing models of releases 1.2 and 2.1
+-------------------------------------
+
+The parent times the block with our Liberty models. Releases 1.2 and 2.1
+keep the layouts of 1.1 and 2.0 and replace their models with tables that
+follow the parent's transitions and loads, for both modes. Only the views
+change, so every layout stage keeps its key. 1.0's views are kept as
+released, because 1.1 replaced 1.0 in the parent.
+
+What a model holds
+~~~~~~~~~~~~~~~~~~
+
+Each corner (SS, TT, FF) has a late model for max analysis
+(``itp_CORNER.lib``) and an early model for min analysis
+(``itp_CORNER_min.lib``). The same pair serves ``func`` and ``shift``.
+OpenSTA links an instance to the cell of the first library that it reads and
+maps every other scene onto that cell's arcs, so a second model with other
+arcs would lose them or lend its own. The models are therefore measured with
+``scan_en`` free. Every port then has the arcs of both modes, and each arc
+has the figure that its own mode gives, since a data input reaches its
+registers through one input of the scan multiplexer or the other and the
+clock tree is the same in both. The parent holds ``scan_en`` by case
+analysis in each mode, as the block's own constraints do, which switches the
+arcs of ``scan_en`` off and leaves the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc or attribute
+     - Table axes
+     - Value
+   * - ``setup_rising``, ``hold_rising`` of each data input
+     - data pin transition, then clock pin transition
+     - the block's requirement at the pin, worst over the registers and clock
+       gates that the pin reaches: the data delay from the pin less the
+       capture clock latency plus the setup time, or the latency less the
+       delay plus the hold time, with the block's derates
+   * - ``setup_rising`` of ``rst_n`` and ``ring_rst_n``
+     - as above
+     - the delay to the synchronizer plus its recovery time, because the
+       block bounds the reset by ``set_max_delay -ignore_clock_latency``
+   * - ``rising_edge`` delay of each output
+     - clock pin transition, then output load
+     - the latest (late model) or earliest (early model) arrival at the
+       port after the clock edge at the pin, without derates
+   * - ``rising_edge`` transition of each output
+     - as the delay
+     - the slowest (late) or fastest (early) transition at the port
+   * - ``max_clock_tree_path``, ``min_clock_tree_path`` of ``clk`` and
+       ``ring_clk``
+     - clock pin transition
+     - the latest and earliest arrival over the clock's sinks, with the
+       block's derates
+   * - input pin capacitance, rise and fall
+     -
+     - the port net's wire and every gate pin on it, at the corner
+   * - ``max_transition`` of each input, ``max_capacitance`` of each output
+     -
+     - the last point of the pin's axis
+   * - output pin capacitance
+     -
+     - none, since the port net is inside the measured delay
+
+The checks and clock tree paths carry the block's derates because the parent
+derates only the model's delay arcs. The delays leave them out for the same
+reason.
+
+Index points
+~~~~~~~~~~~~
+
+The block answers a port transition through the first cell on the pin, whose
+Liberty tables bend at 5, 10, 20, 40, 80 and 160 ps, so these are the
+transition points, with 1 ps for a near-ideal edge and the ceiling as the
+last. The load points are 0.1 fF and the kit's 1.44, 2.88, 5.76, 11.52,
+23.04, 46.08 and 92.16 fF, up to the load ceiling, which is the last. A
+point at or above a ceiling is dropped. Every axis keeps at least five
+points.
+
+Each ceiling is found at each corner by bisection to 0.5 ps or 0.5 fF, with
+the other ports near ideal (1 ps, 0.1 fF):
+
+- data transition: the largest transition on every data input at once at
+  which no pin of the block breaks its Liberty ``max_transition``;
+- clock transition: the same on both clock pins;
+- load: the largest load on every output at once at which no pin breaks
+  ``max_transition`` or ``max_capacitance``. The output ports take the kit's
+  320 ps as well, since the port transition is what the tables give.
+
+The block must meet every limit at near-ideal edges, or the session stops.
+
+Measurement
+~~~~~~~~~~~
+
+``flow/timing_model_tables.tcl`` measures one corner in a session of its
+own, on the final database with the hand-off SPEF and the ``shift``
+constraints as sign-off reads them, with ``scan_en`` free and without the
+SDC's driving cell and output load. One session per corner takes the checks
+and the insertion, with the block's derates, over every pair of data and
+clock points. Another takes clock to output and the port transitions,
+without derates, over every pair of clock and load points, with the loads as
+the outer loop because OpenSTA keeps each net's reduced parasitics until the
+SPEF is read again. ``scripts/timing_model_tables`` runs the six sessions
+side by side on one thread each, at most ``THREADS`` at a time, so the
+thread count never changes a figure. ``flow/timing_model_write.tcl`` then
+writes each corner's pair.
+
+- ``write_timing_model`` lists the pins and arcs. Every listed arc must get
+  a figure at every point and every figure a listed arc, or the writer
+  stops. The three corners must list the same pins and arcs.
+- Every data input takes the same transition at a point, as every output
+  takes the same load. Each port enters through a buffer of its own, so the
+  other input of a shared gate (the fold's XOR2) moves a figure by a few
+  hundredths of a picosecond.
+- A late delay or transition below the early one of the same arc and point
+  stops the writer.
+
+Check of the models
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_timing_model`` reads each pair as the parent does into a
+wrapper, and compares it with the flat block (final database, hand-off
+SPEF) at each corner. It runs three passes: ``func`` and ``shift`` with their
+own constraints and ``scan_en`` held, and the pass with ``scan_en`` free, in
+which every arc of the model must match the block. In the mode passes an arc
+that the model has and the mode lacks is listed, not failed. Both sides take
+the same transitions and loads, at every grid point of each table and at
+every midpoint of its segments, over the full product of its two axes. The
+check compares setup and hold requirements, the late and early clock to
+output and transition at the port, and the late and early insertion. The
+resets are compared by the slack of their bound. The bars are set before
+the first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Bar
+   * - grid points
+     - 1 ps
+   * - midpoints
+     - 2 ps
+
+It reports the largest error of each arc kind by corner and pass, and must
+fail on a model with a transition axis dropped and on one with a table entry
+moved (``tests/cases``).

@@ -16,7 +16,7 @@ GHZ_MAKE = $(MAKE) --no-print-directory FOLD_NESTED=1 GHZ_NESTED=1 \
   FLOW_DIR=$(GHZ_FLOW_DIR) FLOW_DESIGN=$(GHZ_DIR)/design.json FLOW_SDC=$(GHZ_SDC) \
   FLOW_OVERRIDES=flow/1ghz.tcl FLOW_FLOORPLAN=1ghz_floorplan FLOW_ECO=1ghz_eco FLOW_CONSTRAINTS="$(GHZ_CONSTRAINTS)" \
   FLOW_VT_TAGS="L R SL" \
-  HANDOFF_DIR=$(GHZ_HANDOFF_DIR) HANDOFF_MODE_SDC=constraints/1ghz/modes/itp_%.sdc
+  HANDOFF_DIR=$(GHZ_HANDOFF_DIR) HANDOFF_MODE_SDC=constraints/1ghz/modes/itp_%.sdc HANDOFF_MODEL=tables
 
 ifndef GHZ_NESTED
 

@@ -64,7 +64,7 @@ $(FOLD_FLOW_DIR)/6_final.gds: $(FOLD_FLOW_DIR)/6_final.odb
 # marked old, so that they never reach back into the 1.0 stages.
 fold-handoff: $(FOLD_FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory FOLD_NESTED=1 -o $(FOLD_FLOW_DIR)/6_final.odb -o $(FOLD_FLOW_DIR)/6_final.gds \
-	  FLOW_DIR=$(FOLD_FLOW_DIR) HANDOFF_DIR=$(FOLD_HANDOFF_DIR) handoff
+	  FLOW_DIR=$(FOLD_FLOW_DIR) HANDOFF_DIR=$(FOLD_HANDOFF_DIR) HANDOFF_MODEL=tables handoff
 
 # SIGN-OFF
 fold-function: fold-source

@@ -26,14 +26,14 @@ ci:
 
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, their timing models against the flat
-# block, the whole sign-off in both modes and the project's own checks on the
+# block (1.0's scalar models at ideal edges, as released), the whole sign-off in both modes and the project's own checks on the
 # final views, for release 1.0 and then for the ECO of release 1.1 on its
 # database. The views come first, so that sign-off compares the committed
 # ones with them. Each part always runs, and the target fails if any does.
 signoff: gds
 	@status=0; \
 	$(MAKE) handoff || status=1; \
-	scripts/check_timing_model || status=1; \
+	TIMING_MODEL_AXES=none THREADS=$(THREADS) scripts/check_timing_model || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff --record || status=1; \
 	scripts/final_checks || status=1; \
 	$(MAKE) fold-signoff || status=1; \
@@ -43,4 +43,4 @@ final-checks: gds
 	scripts/final_checks
 
 timing-model-check: handoff
-	scripts/check_timing_model
+	TIMING_MODEL_AXES=none THREADS=$(THREADS) scripts/check_timing_model

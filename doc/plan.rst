@@ -750,7 +750,10 @@ wrapper, and compares it with the flat block (final database, hand-off
 SPEF) at each corner. It runs three passes: ``func`` and ``shift`` with their
 own constraints and ``scan_en`` held, and the pass with ``scan_en`` free, in
 which every arc of the model must match the block. In the mode passes an arc
-that the model has and the mode lacks is listed, not failed. Both sides take
+that the model has and the mode lacks is counted, not failed, and a figure
+beyond the bar passes only on the safe side (a larger requirement, a later
+late arrival or insertion, an earlier early one, a smaller reset slack),
+with the count and the largest such figure reported. Both sides take
 the same transitions and loads, at every grid point of each table and at
 every midpoint of its segments, over the full product of its two axes. The
 check compares setup and hold requirements, the late and early clock to

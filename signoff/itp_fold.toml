@@ -34,14 +34,14 @@ model = ["build/fold/source/model/sram/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["build/fold/source/model/sram/fakeram7_128x64.sv"]
 
-# The timing models of 1.1 must equal the committed ones, and its abstract
+# The timing models of 1.2 (1.1's layout) must equal the committed ones, and its abstract
 # and pin order those of 1.0.
 [[rebuilt]]
 committed = "handoff/itp.lef"
 built = "build/fold/handoff/itp.lef"
 
 [[rebuilt]]
-committed = "handoff/1.1/itp_*.lib"
+committed = "handoff/1.2/itp_*.lib"
 built = "build/fold/handoff/itp_*.lib"
 
 [[rebuilt]]

@@ -29,7 +29,7 @@ def rows(body):
 
 def one_axis(match):
     indent, edge, body = match.groups()
-    data = numbers(body, "index_1")
+    data = numbers(body, "index_1") if "index_1" in body else template_data
     column = [row[0] for row in rows(body)]
     if len(column) != len(data):
         sys.exit("%s: a constraint table has %d rows for %d data points" % (source, len(column), len(data)))
@@ -43,6 +43,7 @@ if not template:
     sys.exit("%s has no constraint_template" % source)
 indent = template.group(1)
 data = numbers(template.group(0), "index_1")
+template_data = data
 added = '\n%slu_table_template(constraint_data_template) {\n%s  variable_1 : constrained_pin_transition;\n%s  index_1("%s");\n%s}' % (
     indent, indent, indent, ", ".join(data), indent)
 text = text[:template.end()] + added + text[template.end():]

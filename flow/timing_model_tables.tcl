@@ -127,7 +127,9 @@ if {$pass eq "checks"} {
   set data_axis [axis {1 5 10 20 40 80 160} $data_ceiling]
   lappend axes data $data_axis
 } else {
-  set load_axis [axis {0.1 1.44 2.88 5.76 11.52 23.04 46.08 92.16} $load_ceiling]
+  # Above 11.52 fF the port transitions bend between the kit's points, by up
+  # to 4.6 ps at a midpoint of the grade at FF, so those segments are halved.
+  set load_axis [axis {0.1 1.44 2.88 5.76 11.52 17.28 23.04 34.56 46.08 69.12 92.16} $load_ceiling]
   lappend axes load $load_axis
 }
 

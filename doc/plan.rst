@@ -702,10 +702,13 @@ transition points, with 1 ps for a near-ideal edge and the ceiling as the
 last. The load points are 0.1 fF and the kit's 1.44, 2.88, 5.76, 11.52,
 23.04, 46.08 and 92.16 fF, up to the load ceiling, which is the last. A
 point at or above a ceiling is dropped. Every axis keeps at least five
-points. Where a measured curve bends, points are added: above 11.52 fF the
-port transitions bent between the kit's points by up to 4.6 ps at a
-midpoint (the grade's ``scan_out[0]`` at FF, first run of r23), so the load
-axis also has 17.28, 34.56 and 69.12 fF.
+points. Where a measured curve bends, points are added. The port
+transitions of ``ring_out`` and ``scan_out`` change slope within a load
+segment, by up to 4.6 ps off a straight line at a midpoint at FF (first two
+runs of r23), so the outputs session tries the middle of every load segment
+at the first clock point and adds it as a point where any delay or
+transition lies more than 1 ps off the line between the segment's ends,
+down to segments of 1 fF and for at most four rounds.
 
 Each ceiling is found at each corner by bisection to 0.5 ps or 0.5 fF, with
 the other ports near ideal (1 ps, 0.1 fF):

@@ -127,9 +127,7 @@ if {$pass eq "checks"} {
   set data_axis [axis {1 5 10 20 40 80 160} $data_ceiling]
   lappend axes data $data_axis
 } else {
-  # Above 11.52 fF the port transitions bend between the kit's points, by up
-  # to 4.6 ps at a midpoint of the grade at FF, so those segments are halved.
-  set load_axis [axis {0.1 1.44 2.88 5.76 11.52 17.28 23.04 34.56 46.08 69.12 92.16} $load_ceiling]
+  set load_axis [axis {0.1 1.44 2.88 5.76 11.52 23.04 46.08 92.16} $load_ceiling]
   lappend axes load $load_axis
 }
 
@@ -304,9 +302,10 @@ proc measure_insertion {clock_index} {
   }
 }
 
-proc measure_outputs {clock_index load_index} {
+proc output_figures {} {
   global outputs
   sta::find_timing_paths -path_delay min_max -group_path_count 1
+  set figures {}
   foreach port $outputs {
     set name [get_full_name $port]
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
@@ -330,11 +329,54 @@ proc measure_outputs {clock_index load_index} {
         set slew [ps [$vertex slew $rf $extreme]]
         dict for {key arrival} $arrivals {
           lassign $key clock edge
-          record [list delay_$extreme $name $rf $clock $edge] [list $clock_index $load_index] $arrival
-          record [list transition_$extreme $name $rf $clock $edge] [list $clock_index $load_index] $slew
+          dict set figures [list delay_$extreme $name $rf $clock $edge] $arrival
+          dict set figures [list transition_$extreme $name $rf $clock $edge] $slew
         }
       }
     }
+  }
+  return $figures
+}
+
+proc measure_outputs {clock_index load_index} {
+  dict for {key value} [output_figures] { record $key [list $clock_index $load_index] $value }
+}
+
+# Where the port delays or transitions bend between two loads, the middle
+# load becomes a point too. At some loads the port transition's slope
+# changes within a segment (ring_out and scan_out, 4.6 ps off a straight
+# line at a midpoint at FF), so each segment is tried at its middle, at the
+# first clock point, until a straight line holds within 1 ps.
+proc refine_loads {loads clock} {
+  set measured {}
+  set rounds 0
+  while {1} {
+    set refined $loads
+    foreach low [lrange $loads 0 end-1] high [lrange $loads 1 end] {
+      foreach load [list $low $high] {
+        if {![dict exists $measured $load]} {
+          set_point 1 $clock $load
+          dict set measured $load [output_figures]
+        }
+      }
+      set middle [expr {round(($low + $high) * 50.0) / 100.0}]
+      if {$high - $low < 1.0 || [dict exists $measured $middle]} continue
+      set_point 1 $clock $middle
+      dict set measured $middle [output_figures]
+      set worst 0.0
+      dict for {key value} [dict get $measured $middle] {
+        set line [expr {([dict get $measured $low $key] + [dict get $measured $high $key]) / 2.0}]
+        set worst [expr {max($worst, abs($value - $line))}]
+      }
+      if {$worst > 1.0} {
+        lappend refined $middle
+        puts [format "load %.2f fF added between %.2f and %.2f fF (%.2f ps off a straight line)" $middle $low $high $worst]
+      }
+    }
+    set refined [lsort -real -unique $refined]
+    incr rounds
+    if {$refined eq $loads || $rounds == 4} { return $refined }
+    set loads $refined
   }
 }
 
@@ -359,6 +401,8 @@ if {$pass eq "checks"} {
 # data transition does not reach the outputs.
 if {$pass eq "outputs"} {
   unset_timing_derate
+  set load_axis [refine_loads $load_axis [lindex $clock_axis 0]]
+  dict set axes load $load_axis
   for {set load_index 0} {$load_index < [llength $load_axis]} {incr load_index} {
     for {set clock_index 0} {$clock_index < [llength $clock_axis]} {incr clock_index} {
       set_point 1 [lindex $clock_axis $clock_index] [lindex $load_axis $load_index]

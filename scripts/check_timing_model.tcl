@@ -359,6 +359,9 @@ proc measure_points {ports} {
   set times {}
   set ::reach {}
   set groups {}
+  set seen {}
+  set input_figures {}
+  set repeat_checked 0
   foreach point $points {
     set start [clock milliseconds]
     set ::section_start $start
@@ -382,9 +385,29 @@ proc measure_points {ports} {
       }
       puts "INPUTS [llength $inputs] searched in [llength $groups] groups"
       set figures $grouped
+      dict set input_figures 0 [dict filter $grouped script {key value} {expr {[lindex $key 1] in {setup hold reset}}}]
+    } elseif {[dict exists $seen [lrange $point 0 2]]} {
+      # The input figures follow the data and clock transitions alone, so a
+      # point that repeats both with another load takes them from the point
+      # before. The first such point is searched as well, and must agree.
+      set earlier [dict get $seen [lrange $point 0 2]]
+      set copied {}
+      dict for {key value} [dict get $input_figures $earlier] { dict set copied [lreplace $key 0 0 $index] $value }
+      if {!$repeat_checked} {
+        set part [measure $index $ports $groups]
+        set searched [dict filter $part script {key value} {expr {[lindex $key 1] in {setup hold reset}}}]
+        if {![same_figures $searched $copied]} { fail "input figures at $point differ from those at the same transitions with another load" }
+        set repeat_checked 1
+      } else {
+        set part [dict merge [measure $index $ports {}] $copied]
+      }
+      set figures [dict merge $figures $part]
     } else {
-      set figures [dict merge $figures [measure $index $ports $groups]]
+      set part [measure $index $ports $groups]
+      dict set input_figures $index [dict filter $part script {key value} {expr {[lindex $key 1] in {setup hold reset}}}]
+      set figures [dict merge $figures $part]
     }
+    if {![dict exists $seen [lrange $point 0 2]]} { dict set seen [lrange $point 0 2] $index }
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     lappend times $seconds
     puts [format "POINT %d %s: %.2f s (%s)" $index $point $seconds $::sections]

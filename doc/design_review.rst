@@ -420,3 +420,45 @@ with ``sta``.
      - low
      - The output ports take the kit's 320 ps while the ceiling is sought.
      - ``flow/timing_model_tables.tcl`` log of each corner (run r23)
+
+Review of release 2.0
+---------------------
+
+Release 2.0 was read for what its verification and hand-off leave out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 38
+     - Two mutants of the main draw survive only at some phases of
+       ``ring_clk`` against ``clk``: the configuration request released
+       before its acknowledge (caught at 1,176 ps, not at 1 ns) and the
+       armed flag of the core's configuration copy (both periods). The bench
+       drives the handshake at the phases that its ring periods happen to
+       give.
+     - medium
+     - ``core_reset`` ends with the ring clock locked to two thirds of the
+       core period at six phases, with core resets of 1 to 3 cycles, a
+       configuration change and transfers at each. The first mutant is
+       caught at both periods. The second stays listed with its argument
+       and its measured first rise of ``req_ready``.
+     - ``core_reset``; main draws of 1.0, 1.1 and the grade (28 of 30 and
+       20 of 20 each)
+   * - 39
+     - The integration notes gave no scan chain lengths after run r11, no
+       least pulse width of ``rst_n`` and ``ring_rst_n``, and no halo for the
+       parent.
+     - low
+     - The lengths are taken by shift simulation of the final netlists, the
+       pulse from the Liberty width and the reset nets' distortion with the
+       SPEF, and the halo from the abstracts and the kit's rules, with two
+       copies checked at the seam by the platform's deck.
+     - ``scripts/scan_shift``, ``scripts/reset_pulse.tcl``,
+       ``scripts/parent_halo`` and ``scripts/abutment_drc`` on the final
+       databases of 1.1 and 2.0 (run r23)

@@ -47,11 +47,16 @@ in ``flow/setup.tcl`` and no longer sizes it from each netlist.
      - x on a multiple of 0.24 um, y on a multiple of 0.048 um
      - derived below
    * - Abutment
-     - none on the south, east and north edges
-     - pin shapes reach the die edge there
+     - none. The south, east and north edges have pins on the die edge, and
+       a second copy could meet the west edge only mirrored or with its east
+       pins covered
+     - abstract, and two copies checked by the platform's DRC deck
+       (``scripts/abutment_drc``, run r23)
    * - Halo
-     - not yet set
-     -
+     - wiring on M1 to M3 0.031 um and on M4 to M7 0.072 um from every edge,
+       none on M8 and M9. Standard cells 0.031 um from the west and east
+       edges and 0.040 um from the south and north edges
+     - ``scripts/parent_halo``, derived below
 
 - Place every copy R0. The abstract declares no symmetry, the pin edges face
   fetch, the branch unit and the ring as the data flow needs, and the supply
@@ -62,9 +67,36 @@ in ``flow/setup.tcl`` and no longer sizes it from each netlist.
   from the block's origin. With the ASAP7 platform's track offsets in the
   parent, an origin on the grid above keeps both on the parent's tracks.
 - Signal pins lie on the die edge on the south, east and north sides, so a
-  copy or another block must not abut those edges. The west edge has no pins
-  and only the 1.08 um margin, but no run has checked two copies placed
-  against it. A halo for the parent has not been set or measured.
+  copy or another block must not abut those edges. The west edge has no pins,
+  but a second copy could meet it only mirrored, which no run has checked
+  for timing or supply, or with its own east edge, whose pins it would cover.
+- The abstract blocks M1 to M7 over the whole die, and the technology LEF
+  counts an obstruction at its own width. The parent's shapes on these layers
+  therefore keep the largest spacing of the layer from every edge: 0.031 um
+  on M1 to M3 (line-end keep-out and end-to-end spacing) and 0.072 um on M4
+  to M7 (spacing to wide metal). The block's M8 shapes stand at least
+  2.7 um and its M9 pins at least 1.071 um inside the die, more than the
+  1.0 um that M8 and M9 ask next to a wide strap, so these layers need no
+  halo.
+- The M1 rails of the parent's cells end at the cell's sides and reach
+  0.009 um past its top and bottom. Cells therefore keep 0.031 um (one site)
+  from the west and east edges and 0.040 um from the south and north edges.
+  The block's wells and other front-end layers stand at least 1.058 um inside
+  the die, ten times the deck's largest spacing among them (0.108 um between
+  wells), so they set no halo.
+- In the layout every drawn shape stands at least 1.080 um inside the west
+  edge. Two copies placed west edge to west edge (one mirrored) and side by
+  side gave no DRC marker beyond each copy's own in a 10 um window round the
+  seam, for 1.1 and 2.0 (run r23). The SRAM macros have no layout in the
+  kit, so that check does not include them. Their abstracts stand 1.08 um
+  inside the west and north edges.
+- The GDS streams the pins on the pin datatype only, and their drawn metal
+  starts 0.133 um to 0.144 um inside the die edge. A parent wire that ends
+  within that strip touches only the pin marker, so the parent's wires must
+  reach past it. No merged layout has been checked for this. The GDS also
+  holds 22 placement-blockage shapes (layer 31, the macro halos) that reach
+  0.9 um past the west, east and north edges, so its bounding box is larger
+  than the die, whose boundary layer (235) is exact.
 
 Pins
 ----
@@ -467,10 +499,47 @@ in the cycle in which its reset pin falls may be lost.
 - A ring reset of one copy drops every symbol that reaches it, so frames that
   pass through that copy are lost while it lasts.
 - The logic needs no minimum pulse in clock cycles, since the synchronizer
-  holds the reset until the second edge after the pin rises. The electrical
-  minimum pulse at the pins is not yet measured. The testbench applies
-  pulses from one cycle of the domain's clock upward, so we ask the parent
-  for at least one cycle.
+  holds the reset until the second edge after the pin rises. Electrically,
+  each reset passes one port buffer (BUFx2) to the reset pins of its two
+  synchronizer flops and reaches nothing else. A low pulse at the pin must
+  cover the DFFASRHQNx1's Liberty pulse width at its reset pin's transition,
+  plus the time by which the falling edge arrives later than the rising edge,
+  with the block's derates and no credit for the common path. The table gives
+  that least pulse, with the port transition of the SDC's driver and the
+  hand-off SPEF (``scripts/reset_pulse.tcl``, run r23). The Liberty width
+  grows about 1 ps for each picosecond of transition above 40 ps, so a slow
+  parent driver raises it. The testbench applies pulses from one cycle of the
+  domain's clock upward, so we ask the parent for at least one cycle, which
+  is over twenty times the figure.
+
+.. list-table:: Least low pulse at the pin (ps)
+   :header-rows: 1
+
+   * - Release
+     - Reset
+     - SS
+     - TT
+     - FF
+   * - 1.1 and 1.2
+     - ``rst_n``
+     - 40.2
+     - 27.2
+     - 20.7
+   * - 1.1 and 1.2
+     - ``ring_rst_n``
+     - 46.9
+     - 34.0
+     - 23.1
+   * - 2.0 and 2.1
+     - ``rst_n``
+     - 37.0
+     - 25.3
+     - 20.1
+   * - 2.0 and 2.1
+     - ``ring_rst_n``
+     - 40.9
+     - 28.5
+     - 21.6
 
 Duties of fetch
 ---------------
@@ -519,7 +588,7 @@ by location after placement and start and end at the north edge, where their
 ports are. Each ``scan_out`` bit is the inverted output of its chain's last
 flop.
 
-.. list-table:: Chains (lengths from run r11)
+.. list-table:: Chains (lengths by shift simulation of the final netlists of 1.1 and 2.0, run r23)
    :header-rows: 1
 
    * - Chain
@@ -531,16 +600,17 @@ flop.
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 861 or 862 each
+     - 861 or 862 each (861 on chains 0, 2 and 5)
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``ring_clk``
      - 302
 
-The 7,195 scan flops of run r11 are also the count of run r12. Run r16's
-shift simulation passed through all nine chains of its final netlist, but
-its chain lengths were not recorded.
+The shift simulation of the final netlists of 1.1 and 2.0 (run r23) finds
+these lengths in both, the same as the chain reports, over all 7,195 scan
+flops of each netlist. The first and last flops of the grade's chains differ
+from 1.1's, since the grade is stitched on its own placement.
 
 .. list-table:: Test mode
    :header-rows: 1
@@ -571,11 +641,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database
-(``build/flow/6_final.odb``) into ``build/handoff/``. It builds the flow
+(``build/flow/6_final.odb``) into ``build/handoff/``, and ``make
+fold-handoff`` and ``make 1ghz-handoff`` those of 1.2 and 2.1 into
+``build/fold/handoff/`` and ``build/1ghz/handoff/``. They build the flow
 stages first where their inputs have changed. The abstract, netlist and
-parasitics come from one session of ``flow/handoff.tcl``. Each corner's pair
-of timing models comes from a session of its own (``flow/timing_model.tcl``),
-and each mode's constraints from ``flow/handoff_constraints.tcl``.
+parasitics come from one session of ``flow/handoff.tcl``. 1.0's timing
+models come from a session of each corner (``flow/timing_model.tcl``), and
+those of 1.2 and 2.1 from ``scripts/timing_model_tables``. Each mode's
+constraints come from ``flow/handoff_constraints.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -602,8 +675,10 @@ and each mode's constraints from ``flow/handoff_constraints.tcl``.
      - ``itp_SS.lib``, ``itp_TT.lib``, ``itp_FF.lib`` for max analysis, and
        ``itp_SS_min.lib``, ``itp_TT_min.lib``, ``itp_FF_min.lib`` for min
        analysis
-     - mode ``func`` only, each corner's pair from a session of its own, with
-       propagated clocks and the extracted parasitics (see Timing models)
+     - for 1.2 and 2.1 (``handoff/1.2/``, ``handoff/1ghz/``), tables over the
+       pins' transitions and the outputs' loads for both modes, from
+       single-threaded sessions on the final database and its SPEF; 1.0's
+       (``handoff/``) as released, ``func`` at ideal edges (see Timing models)
    * - Constraints
      - ``itp_func.sdc``, ``itp_shift.sdc``
      - as the timer read them, with ``scan_en`` held by case analysis
@@ -614,8 +689,9 @@ and each mode's constraints from ``flow/handoff_constraints.tcl``.
 Timing models
 -------------
 
-Each corner has a pair of models of the cell ``itp``, and the parent must
-read both. The late model serves max analysis and the early model min
+Releases 1.2 and 2.1 carry models whose tables follow the parent's edges and
+loads. Each corner has a pair of models of the cell ``itp``, and the parent
+must read both. The late model serves max analysis and the early model min
 analysis, for example at SS:
 
 .. code-block:: tcl
@@ -623,114 +699,188 @@ analysis, for example at SS:
    read_liberty -corner SS -max itp_SS.lib
    read_liberty -corner SS -min itp_SS_min.lib
 
-``define_scene`` takes them as ``-liberty_max`` and ``-liberty_min``. The two
-differ only in the clock-to-output tables. A parent that reads the late model
-alone for both sees every early arrival at the outputs too late, by up to
-192 ps at SS and 91 ps at FF (run r16e), so hold at its receiving registers
-reads optimistic.
-
-The models are written without the SDC's driving cell on the inputs and
-without its output load, so the parent's own drivers and loads set the port
-transitions and delays. They are made for a parent that applies the block's
-derates (``constraints/common/derates.sdc``) to every cell, 0.95 early and 1.05
-late, with no ``-cell_check`` derate. ``write_timing_model`` sets the SDC's
-derates aside and writes the late clock-to-output arc alone, so
-``flow/timing_model.tcl`` rewrites each arc from the block's own timing on the
-final database and SPEF:
+``define_scene`` takes them as ``-liberty_max`` and ``-liberty_min``. The
+same pair serves ``func`` and ``shift``. The parent holds ``scan_en`` at 0 in
+its mission-mode scene and at 1 in its shift scene by case analysis, as the
+block's own constraints do, which switches the arcs of ``scan_en`` off. Every
+other arc has the figure of the mode in which it exists. Arcs that only one
+mode has (``scan_in`` in ``func``, the request inputs in ``shift``) stay on in
+the other mode with that figure, so the parent times them there too. A parent
+must never read a second model of ``itp`` with other arcs: OpenSTA links the
+instance to the first library that it reads and maps every other scene onto
+that cell's arcs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc
+   * - Arc or attribute
+     - Table axes
      - Value in the model
      - Derates
-   * - ``setup_rising``, ``hold_rising``
-     - the block's requirement at the port, worst over the registers that
-       the port reaches, as ``write_timing_model`` defines it
+   * - ``setup_rising``, ``hold_rising`` of each data input and of
+       ``scan_en``
+     - data pin transition, then clock pin transition
+     - the block's requirement at the pin, worst over the registers and
+       clock gates that the pin reaches
      - the block's, since the parent does not derate a check arc
-   * - ``min_clock_tree_path``, ``max_clock_tree_path``
+   * - ``setup_rising`` of ``rst_n`` and ``ring_rst_n``
+     - as above
+     - the delay to the synchronizer plus its recovery time, without the
+       clock latency, as the block's bound reads it
+     - the block's
+   * - ``min_clock_tree_path``, ``max_clock_tree_path`` of ``clk`` and
+       ``ring_clk``
+     - clock pin transition
      - earliest and latest clock arrival over the block's sinks
-     - the block's, since the parent does not derate a clock tree path
+     - the block's
    * - ``rising_edge``, delay tables
+     - clock pin transition, then load on the port
      - the block's latest (late model) or earliest (early model) arrival at
-       the port after the clock edge, with the table's load less the pin's
-       capacitance on the port
+       the port after the clock edge at the pin
      - none, since the parent derates the model's delay arcs itself
    * - ``rising_edge``, transition tables
-     - as ``write_timing_model`` wrote them, the output driver's transition
-       at each load
+     - as the delay
+     - the transition at the port in the block's max (late model) or min
+       (early model) analysis
      - none
+   * - pin capacitance of each input, rise and fall
+     -
+     - the port net's extracted wire and every gate pin on it
+     -
+   * - ``max_transition`` of each input, ``max_capacitance`` of each output
+     -
+     - the last point of the axis: the largest edge or load at which the
+       block still meets every Liberty limit, the output ports held to the
+       kit's 320 ps
+     -
 
-The capacitance of each output pin in the models is the block's own net to
-the port (up to 2.27 fF, on ``ring_out``). The parent adds it to its load
-before it reads a table, so the tables are measured with it taken off. A
-parent with other derates gets its own on clock to output and the block's 5%
-on the requirements and the insertion. Any other arc type stops the
-session, so that no arc keeps a figure without derates.
+Output pins have no capacitance of their own, since the port net is part of
+the measured delay, so the load axis is the parent's own load on the pin.
+The models are made for a parent that applies the block's derates
+(``constraints/common/derates.sdc``) to every cell, 0.95 early and 1.05 late,
+with no ``-cell_check`` derate. A parent with other derates gets its own on
+clock to output and the block's 5% on the requirements and the insertion.
 
-``scripts/check_timing_model`` reads each pair as above into a wrapper with
-the block's SDC and compares it with the flat block, with the SDC's 5 fF on
-every output and no transition at the input ports. On run r16e's database
-(arcs at each corner: 192 setup, 190 hold, 144 late and 144 early clock to
-output, 4 of each insertion) the largest differences are:
+The tables were measured on the final database with its SPEF
+(``scripts/timing_model_tables``), one corner's checks and outputs each in a
+single-threaded session, with every data input at the same transition and
+every output at the same load at each point.
 
-.. list-table::
+.. list-table:: Index points (ps, fF) and limits of the models
    :header-rows: 1
 
-   * - Figure
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - Setup and hold requirement
-     - 0.00
-     - 0.00
-     - 0.00
-   * - Clock to output, late
-     - 0.07
-     - 0.06
-     - 0.08
-   * - Clock to output, early
-     - 0.07
-     - 0.06
-     - 0.07
-   * - Clock insertion, late and early
-     - 0.00
-     - 0.00
-     - 0.00
+   * - Release, corner
+     - Data transition
+     - Clock transition
+     - Load
+   * - 1.2, SS
+     - 1 to 160, 298
+     - 1 to 160, 310
+     - 0.1 to 38.5, 16 points
+   * - 1.2, TT
+     - 1 to 160, 297.5
+     - 1 to 160, 309.5
+     - 0.1 to 62.5, 17 points
+   * - 1.2, FF
+     - 1 to 160, 297.5
+     - 1 to 160, 309
+     - 0.1 to 90, 26 points
+   * - 2.1, SS
+     - 1 to 160, 314
+     - 1 to 160, 314
+     - 0.1 to 47.5, 19 points
+   * - 2.1, TT
+     - 1 to 160, 314
+     - 1 to 160, 314
+     - 0.1 to 73.5, 18 points
+   * - 2.1, FF
+     - 1 to 160, 313.5
+     - 1 to 160, 313.5
+     - 0.1 to 90.5, 22 points
 
-Away from the check's conditions:
+The transition points between are 5, 10, 20, 40 and 80 ps, the kit's own
+breakpoints. The loads start from the kit's 1.44, 2.88, 5.76, 11.52, 23.04
+and 46.08 fF, and the generator adds the middle of a segment wherever a port
+delay or transition lies more than 1 ps off the straight line between its
+ends, which happens above about 23 fF on ``ring_out`` and ``scan_out``. The
+last point of each axis is the pin's ``max_transition`` or
+``max_capacitance``. The load limit is set by the transition at the port
+reaching 320 ps, on the weakest output driver.
 
-- The clock-to-output tables hold the block's arrivals at their own loads
-  (1.44 to 92.16 fF). With 23 fF and with 92 fF on every output, the check
-  agrees within 0.04 ps and 0.07 ps at SS.
-- Every arc is taken at an ideal transition on the input and clock pins,
-  and none has a transition axis. With 20 ps on every input pin, clock pins
-  included, the block at SS moves by up to 2.5 ps in its setup requirements,
-  1.2 ps in hold, 6.5 ps in insertion and 6.2 ps in clock to output, and the
-  models do not follow. The parent must allow for its own transitions at
-  the pins, or time the block flat.
-- The transition tables are the output driver's transition at the driver.
-  The transition at the port is longer on a long port net (for ``pred_hit``
-  falling at 92 fF, 513 ps at the port against 462 ps in the table, SS), and
-  the check does not compare transitions.
+What the axes show, at SS (``handoff/1.2/itp_SS.lib`` and
+``handoff/1ghz/itp_SS.lib``):
+
+- The latest ``clk`` insertion (rising edge) is 295.1 ps at a 1 ps edge on the
+  pin and 301.0, 328.1 and 342.1 ps at 20 and 160 ps and at the limit in 1.2.
+  In 2.1 it is 304.7, 310.5, 337.3 and 351.7 ps, so the grade stays within the
+  specification's 350 ps from the pin for edges up to about 296 ps.
+- Clock to output grows by up to 5.6 ps from a 1 ps to a 20 ps clock edge.
+- A setup or hold requirement moves by up to 47 ps over the clock axis and
+  77 ps over the data axis (``scan_en``, whose net is the largest input
+  net). At 20 ps on both pins every requirement is within 2.4 ps of its value
+  at 1 ps.
+
+``scripts/check_timing_model`` compares each pair with the flat block at
+every grid point and every midpoint of each table, in ``func``, ``shift`` and
+with ``scan_en`` free, within 1 ps on the grid and 2 ps between (plan, Check
+of the models). The models with the kit's load points met every grid point
+and missed the midpoint bar on the port transitions of ``ring_out`` and
+``scan_out`` above about 23 fF, by up to 4.8 ps at FF (run r23). The models
+in ``handoff/1.2/`` and ``handoff/1ghz/`` carry the refined load axis; their
+check is recorded in run r23.
+
+What the models still leave out:
+
+- Every data input of the parent is taken at one transition, and every output
+  at one load, at each point. Each input enters through a buffer of its own,
+  so a shared gate (the fold's XOR2) moves a requirement by a few hundredths
+  of a picosecond when its two inputs differ.
+- The arcs that one mode lacks keep the other mode's figure, and in ``shift``
+  the model is pessimistic where the modes differ (see above). The model has
+  no mode conditions, so a parent that times ``scan_in`` in mission mode or
+  the request inputs in shift gets those arcs.
+- The tables stop at the limits. OpenSTA extrapolates linearly beyond the
+  last point, and the pins' ``max_transition`` and ``max_capacitance`` flag
+  such a use.
+- One extraction serves every corner, and the SRAMs have a typical view only
+  (below).
+
+Models of release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+1.0's models in ``handoff/`` are kept as released. They time ``func`` only,
+at an ideal transition on the input and clock pins, with no transition axis,
+and their transition tables are the output driver's. ``write_timing_model``
+wrote their arc list and ``flow/timing_model.tcl`` the values, with the
+output tables measured at each load less the pin capacitance that the parent
+adds. Their reset arcs subtract the synchronizer's clock latency from the
+delay, although the block's bound ignores it, so they read the reset
+requirement up to that latency (about 300 ps at SS) too small. ``make
+signoff`` checks them as released, at ideal transitions and the SDC's 5 fF
+(``TIMING_MODEL_AXES=none``): on run r16e's database the largest
+differences were 0.00 ps on the requirements and the insertion and 0.08 ps on
+clock to output. With 20 ps on every input pin, clock pins included, the
+block at SS moves by up to 2.5 ps in its setup requirements, 1.2 ps in hold,
+6.5 ps in insertion and 6.2 ps in clock to output, and those models do not
+follow. A parent of 1.0 must allow for that, or use 1.2.
 
 The SRAMs have a typical view only. Every corner loads the same typical
 Liberty for each macro, and the derates give the macros 10% each way (0.90
 early, 1.10 late) in place of the 5%. Any arc of the model that depends on a
 macro is therefore an estimate. Because every data input is registered at the
 edge and every output leaves a flop, the port arcs pass through no macro. The
-figures that do rest on the macros' view are the block's internal slack (setup
-+6.4 ps and hold +7.6 ps, run r18), the macro clock pins' arrival, and the
-power and IR drop figures.
+figures that do rest on the macros' view are the block's internal slack, the
+macro clock pins' arrival, and the power and IR drop figures.
 
 Not yet measured
 ----------------
 
-- A halo for the parent, and abutment of two copies at the west edge.
-- The electrical minimum pulse width of ``rst_n`` and ``ring_rst_n``.
-- Scan chain lengths of runs after r11.
-- The timing models at input transitions other than ideal (see Timing
-  models).
+- A parent run with the abstract, which would show how its router treats
+  the obstructions at the edges, and any check of a mirrored copy.
+- The connection of the parent's wires to the pins in a merged layout (see
+  Outline and placement).
+- Abutment of two copies by a parent's router with the abstracts; the seam
+  was checked on the GDS only.
 
 Release 1.1
 -----------
@@ -753,8 +903,8 @@ What the parent sees change:
   requirement at most 95.5 ps at FF (``req_pc[34]``), from the 1.1 models.
   The setup requirement of ``req_pc[20:9]`` rose by about 48 ps, since each
   now passes one XOR2 more.
-- The timing models of 1.1 are in ``handoff/1.1/``: each model has 25 setup
-  and 25 hold arcs more than 1.0's, on the new pins. Apart from
+- The timing models of 1.1 had 25 setup and 25 hold arcs more than 1.0's,
+  on the new pins (release 1.2 replaced them, see Releases 1.2 and 2.1). Apart from
   ``req_pc[20:9]``, every arc is within 0.9 ps of 1.0's (``req_pc[4]`` at SS,
   beside the new wires).
 - The SDC of both modes is unchanged, since it already budgeted every bit of
@@ -777,8 +927,9 @@ What the parent sees change:
   and the resets keep their budgets, and the reset and crossing bounds are
   one core period, 1,000 ps. The grade's constraints are in
   ``constraints/1ghz/`` and its hand-off SDC files in ``handoff/1ghz/``.
-- The timing models of the grade are in ``handoff/1ghz/`` and agree with the flat block at SS, TT and FF
-  (``scripts/check_timing_model``, run r22). Read as the largest entry of
+- The timing models of release 2.0 agreed with the flat block at SS, TT and
+  FF at ideal edges (``scripts/check_timing_model``, run r22); release 2.1
+  replaced them in ``handoff/1ghz/``. Read as the largest entry of
   each table, the setup requirement of ``req_pc`` at SS falls from 106.1 ps
   to -59.8 ps, since the grade's request path is faster, and the hold
   requirements at FF rise by up to 35 ps on the east inputs
@@ -811,3 +962,26 @@ What the parent sees change:
   figures rest on typical-only views, so the power and drop figures are
   estimates.
 - 96 copies draw about 11.3 W, about 16.1 A at 0.70 V at the workload.
+
+Releases 1.2 and 2.1
+--------------------
+
+Releases 1.2 and 2.1 are 1.1 and 2.0 with new timing models. The layouts,
+abstracts, netlists, constraints and pin order are those of 1.1 and 2.0, and
+every layout stage built in run r23 kept its key.
+
+What the parent sees change:
+
+- The models take the parent's own edges and loads (see Timing models).
+  Read the pair of each corner once, for both modes, and hold ``scan_en`` by
+  case analysis in each mode's scene.
+- ``scan_in``, ``scan_en`` and ``scan_out`` now have arcs, so the parent can
+  time its scan stitching against the block in shift.
+- Output pins have no capacitance of their own, and the delay tables are
+  read at the parent's own load on the pin. 1.1's and 2.0's models carried
+  the port net as pin capacitance.
+- The reset arcs of ``rst_n`` and ``ring_rst_n`` hold the delay to the
+  synchronizer plus its recovery time. 1.1's and 2.0's took the
+  synchronizer's clock latency off that figure.
+- Each input pin gives its rise and fall capacitance, port net included, and
+  its ``max_transition``; each output its ``max_capacitance``.

@@ -30,7 +30,7 @@ release build and the worst paths.
      - ``runs/r20_release_1_1.rst``
      - address bits 45:21 folded into the tag, by a functional ECO on the
        routed database of 1.0 (patches in ``eco/fold``); timing models in
-       ``handoff/1.1/``, abstract and pin order those of 1.0
+       ``handoff/1.1/`` at that commit, abstract and pin order those of 1.0
    * - 2.0
      - 35c3406
      - 2026-12-23
@@ -39,4 +39,20 @@ release build and the worst paths.
      - the 1 GHz grade: 1.1's RTL built from RTL to GDS at 1,000 ps in 1.1's
        outline, pin positions and pin order, with its own settings,
        constraints, floorplan step and ECO driver; views in
+       ``handoff/1ghz/``
+   * - 1.2
+     - 2b47ede
+     - 2026-12-24
+     - ``make signoff`` (1.0, then ``make fold-signoff``)
+     - ``runs/r23_releases_1_2_and_2_1.rst``
+     - 1.1's layout with timing models over the pins' transitions and the
+       outputs' loads, one pair per corner for both modes, in
+       ``handoff/1.2/``; the bench's ``core_reset`` drives the configuration
+       handshake at six locked ring phases
+   * - 2.1
+     - 2b47ede
+     - 2026-12-24
+     - ``make 1ghz-signoff``
+     - ``runs/r23_releases_1_2_and_2_1.rst``
+     - 2.0's layout with the same kind of timing models in
        ``handoff/1ghz/``

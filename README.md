@@ -7,8 +7,10 @@ cache (128 x 64 SRAMs). The branch unit resolves each prediction by its record I
 mispredicted and low-margin ones train the weights, and a squash removes wrong-path
 predictions and restores the path history exactly. A register ring carries the
 configuration and event counters. The block is one flat level in ASAP7, in two
-speed grades of one outline and pin order: 850 MHz (1,176 ps, releases 1.0 and
-1.1) and 1 GHz (1,000 ps, release 2.0).
+speed grades of one outline and pin order: 850 MHz (1,176 ps, releases 1.0,
+1.1 and 1.2) and 1 GHz (1,000 ps, releases 2.0 and 2.1). Releases 1.2 and 2.1
+keep the layouts of 1.1 and 2.0 and hand over timing models that follow the
+parent's transitions and loads in both modes.
 
 ![itp 1.1, routed, without fill](runs/layout_final.png)
 
@@ -28,6 +30,8 @@ signed it off.
 | 1.0 | 35af58c | the whole block from RTL to GDS (`make signoff`, run r18, rebuilt in r19) |
 | 1.1 | 4e23de4 | 1.0 with address bits 45:21 folded into the tag, by an ECO on 1.0's routed database (`make fold-signoff`, run r20) |
 | 2.0 | 35c3406 | the 1 GHz grade: 1.1's RTL built from RTL to GDS at 1,000 ps in 1.1's outline, pins and pin order (`make 1ghz-signoff`, run r22) |
+| 1.2 | 2b47ede | 1.1's layout with timing models over the pins' transitions and the outputs' loads, for both modes (`make signoff`, run r23) |
+| 2.1 | 2b47ede | 2.0's layout with the same kind of timing models (`make 1ghz-signoff`, run r23) |
 
 Release 1.0 read only `req_pc[20:2]`, so two branches 2 MB apart aliased.
 Release 1.1 XORs bits 45:21 onto bits 20:9 ahead of the request register
@@ -71,9 +75,20 @@ Closed:
 - Nine scan chains, checked by a shift simulation through every chain.
 - An ECO stage for timing (1.0) and a functional ECO (1.1), both legalizing
   only new cells and routing only their nets in a window.
-- Timing models that agree with the flat block at SS, TT and FF, for both
-  releases, and integration notes that say what changes for the parent in
-  1.1.
+- Timing models that agree with the flat block at SS, TT and FF, for 1.0 and
+  1.1 at ideal edges, and integration notes that say what changes for the
+  parent in each release.
+- Releases 1.2 and 2.1: timing models with the pins' transitions and the
+  outputs' loads as table axes, transitions at the port, input capacitance,
+  limits and the scan ports' arcs, one pair per corner for both modes,
+  reviewed before the first run (review rows 32 to 37) and checked against
+  the flat block at every grid point and midpoint (run r23).
+- The configuration handshake driven at six locked ring phases at both core
+  periods (`core_reset`), which catches the grade's former survivor; main
+  draws of 28 of 30 and 20 of 20 for 1.0, 1.1 and the grade.
+- Scan chain lengths of the final netlists, the least reset pulse at the
+  pins and a halo for the parent, with two copies checked at the seam (run
+  r23, integration notes).
 - The worst setup and hold paths of each mode at SS and FF
   (`runs/r19_worst_paths.txt`), and three further DRC draws on 1.0's GDS
   (r19).
@@ -87,26 +102,36 @@ Closed:
 Open:
 
 - Mutant survivors, each argued in `doc/verification.rst`: in the main draw
-  of both releases, `cfg_ack` stuck at 1 in the configuration handshake's
-  armed state (it moves only the first rise of `req_ready` after a core
-  reset, which depends on the ring clock's phase) and a clock gate's test
-  enable stuck at 0 (it shows only while `scan_en` is high, and sign-off's
-  design check refuses a checker bound to the gate). Seeds 7, 11 and 23 leave
-  one to three more each, equivalent at the ports or only delivering the
-  configuration sooner than the handshake would.
-- The timing models are taken at an ideal transition on the input and clock
-  pins (20 ps there moves clock to output and insertion by up to 6.5 ps at
-  SS), and their transition tables are the output driver's.
-- Against r16's clones at a path of another length, two 1.0 databases differ
-  in a few hundred bytes of one table's order, with equal logs, nets and
-  geometry (r18), so the checksums of r19 hold for a path of its length.
+  of 1.0, 1.1 and the grade, `cfg_ack` stuck at 1 in the configuration
+  handshake's armed state (it moves only the first rise of `req_ready` after
+  a core reset, within the specification's bound, at the same edge as the
+  unchanged design reset one cycle later) and a clock gate's test enable
+  stuck at 0 (it shows only while `scan_en` is high, and sign-off's design
+  check refuses a checker bound to the gate). Seeds 7, 11 and 23 left one to
+  three more each on the bench of 1.1, and were not drawn again on the
+  present bench.
+- 1.0's timing models are kept as released: `func` only, at an ideal
+  transition on the input and clock pins (20 ps there moves clock to output
+  and insertion by up to 6.5 ps at SS), with the output driver's transition
+  tables and reset arcs that take the synchronizer's clock latency off the
+  requirement. 1.2 and 2.1 replace them for the parent.
+- The models of 1.2 and 2.1 carry both modes in one pair with `scan_en`
+  free, so in `shift` some arcs are pessimistic by what that mode does not
+  reach (run r23 gives the figures), and they take every input at one
+  transition and every output at one load at a time.
+- 1.0's final database of run r23 differs from r19's in its bytes at a
+  checkout path of the same length, on a replaced machine; its ECO figures,
+  its 1.0 views (`rebuilt`, byte for byte) and its sign-off are r19's. The
+  grade's database equals r22's byte for byte.
+- The GDS streams the pins on the pin datatype only, with drawn metal from
+  0.133 to 0.144 um inside the die edge, and 22 macro-halo blockage shapes
+  reach 0.9 um past the die; no merged parent layout has checked either.
+  Two copies were checked at the seam on the GDS only, not by a parent's
+  router, and no mirrored copy has been timed.
 - The scan wire is about 2,650 um a chain; the 1.0 ECO's delay cells are
   chosen from `func` mode only (the grade's ECO repairs both modes); SRAM
   timing and power rest on typical-only models, so those figures are
   estimates.
-- The grade's main mutant draw at 1 ns leaves one survivor more than at
-  1,176 ps (`cfg_req` released before the acknowledge, `doc/verification.rst`).
-  The bench is held as released for the grade, so no test was added.
 - The grade's abstract differs from 1.1's in its M8 obstructions, which
   reach 6.3 and 4.4 um further east (integration notes); its signal pins,
   outline and M9 supply pins are 1.1's.
@@ -116,11 +141,12 @@ Open:
 
 
 The 850 MHz figures below are those of release 1.1 (run r20) and the 1 GHz
-figures those of release 2.0 (run r22), unless a cell says otherwise.
+figures those of release 2.0 (run r22), whose layouts 1.2 and 2.1 keep, unless
+a cell names run r23.
 
 ## Targets
 
-| target | specification, 850 MHz | 1.1 (850 MHz), measured | specification, 1 GHz | 2.0 (1 GHz), measured |
+| target | specification, 850 MHz | 1.1 and 1.2 (850 MHz), measured | specification, 1 GHz | 2.0 and 2.1 (1 GHz), measured |
 |---|---|---|---|---|
 | core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +6.4 ps routed and extracted (`signoff`, both modes; 1.0 the same, r19) | 1,000 ps, slack >= 0 | +3.7 ps routed and extracted (`signoff` slack, both modes) (r22) |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps (`signoff`, both modes) | slack >= 0 | +7.0 ps (`signoff` slack, both modes), after 13 ECO delay cells timed in both modes |
@@ -139,7 +165,8 @@ figures those of release 2.0 (run r22), unless a cell says otherwise.
 | ECO of 1.1 | no 1.0 cell moved, removed or resized; at most 100 cells added besides fill | 0 moved, 0 removed, 0 resized, 50 added, 87 nets rerouted; ECO stage 407 s | | |
 | scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist | the same | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist |
 | clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 540 ICGx5 copies at their flop groups (1.0, r19) | the same | 63 ICGx1 in synthesis, placed as 608 ICGx5 copies |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 in the main draw (1.0 the same); 30 of 30 and 19 of 20 with `--seed 7` | the same | 27 of 30 and 20 of 20 in the main draw at 1 ns (`make 1ghz-function`) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 in the main draw with the locked ring phases (1.0 the same); 30 of 30 and 19 of 20 with `--seed 7` on 1.1's bench | the same | 28 of 30 and 20 of 20 in the main draw at 1 ns with the locked ring phases (2.0: 27 of 30) |
+| timing models (1.2, 2.1) | the parent's transitions and loads, both modes | tables over data and clock transition (8 points each) and load (9 to 11 points); checked against the flat block (run r23) | the same | tables over data and clock transition (8 points each) and load (10 or 11 points); checked against the flat block (run r23) |
 | four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and both final netlists (r19, r20) | the same | none unknown on the final netlist |
 | coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) | the same | 100% and 100% at 1 ns (`make 1ghz-function`) |
 
@@ -166,8 +193,8 @@ as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run` calls it) |
-| `make signoff` | release 1.0: every stage from RTL to GDS, the hand-off views and their timing-model check, `signoff run` in both modes and the project's own checks on the final views; then `make fold-signoff` |
-| `make fold-signoff` | release 1.1: the ECO stage on 1.0's final database, fill and GDS, the synthesis of the patched copy, the 1.1 hand-off views and their timing-model check, `signoff run signoff/itp_fold.toml` and the project's own checks on the ECO's final views |
+| `make signoff` | release 1.0: every stage from RTL to GDS, the hand-off views and their timing-model check (1.0's models as released), `signoff run` in both modes and the project's own checks on the final views; then `make fold-signoff` |
+| `make fold-signoff` | releases 1.1 and 1.2: the ECO stage on 1.0's final database, fill and GDS, the synthesis of the patched copy, the hand-off views with 1.2's timing models and their check, `signoff run signoff/itp_fold.toml` and the project's own checks on the ECO's final views |
 | `make fold-source`, `fold-synth`, `fold`, `fold-gds`, `fold-handoff` | the parts of release 1.1: the patched copy of the tree under `build/fold/source/` and its synthesis, the ECO stage, its GDS and its hand-off views under `build/fold/` |
 | `make fold-function` | the function group of `signoff` on release 1.1's patched copy |
 | `make bench` | `signoff run --only lock,design,bench` |
@@ -178,9 +205,9 @@ as signed off.
 | `make scan-check` | the scan shift simulation on the placed netlist |
 | `make final-checks` | the project's own checks on the final database and netlist |
 | `make handoff` | the hand-off views of 1.0 under `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty timing model for SS, TT and FF, the SDC of each mode and the pin order |
-| `make timing-model-check` | the hand-off timing models against the flat block's timing at SS, TT and FF |
+| `make timing-model-check` | 1.0's hand-off timing models against the flat block's timing at SS, TT and FF |
 | `make early` | `signoff run --early` on the placed database |
-| `make 1ghz-signoff` | release 2.0, the 1 GHz grade: `make 1ghz` (the patched copy under `build/1ghz/source/`, every stage from RTL to GDS in `build/1ghz/flow/` and the views in `build/1ghz/handoff/`), the timing-model check, the abstract against 1.1's, `signoff run signoff/itp_1ghz.toml` and the project's own checks on the grade's final views |
+| `make 1ghz-signoff` | releases 2.0 and 2.1, the 1 GHz grade: `make 1ghz` (the patched copy under `build/1ghz/source/`, every stage from RTL to GDS in `build/1ghz/flow/` and the views in `build/1ghz/handoff/`, with 2.1's timing models), the timing-model check, the abstract against 1.1's, `signoff run signoff/itp_1ghz.toml` and the project's own checks on the grade's final views |
 | `make 1ghz-synth`, `1ghz-place`, `1ghz-cts`, `1ghz-groute`, `1ghz-route`, `1ghz-eco`, `1ghz-gds`, `1ghz-handoff` | the grade's stages and views |
 | `make 1ghz-function` | the function group of `signoff` on the grade (1.1's bench at 1 ns) |
 
@@ -206,4 +233,7 @@ The project's own checks, each seen failing on its bad input:
 | `scripts/check_floorplan.tcl` | starting utilization and 3:2 outline (for the grade, utilization under the placement density), macro legality and orientation, keep-outs, pin sides, scan flops, routing layers | `tests/cases/floorplan_*` (in CI) |
 | `scripts/check_reset` | four-state reset simulation in Icarus: no control output unknown after reset | `tests/cases/reset_*.patch` (in CI) |
 | `scripts/scan_shift` | a random pattern shifted through every chain, lengths and clocks against the chain report | `tests/cases/scan_cut_chain.sed`, `tests/cases/scan_mixed_clock.sed` (in CI) |
-| `scripts/check_timing_model` | each port's setup and hold requirement, clock to output (late and early) and the clock pins' insertion in the Liberty models, read for max and min analysis as the parent reads them, against the flat block with its SPEF, within 1 ps or 1%, at SS, TT and FF | `tests/cases/timing_model_late_output.sed` (run r16, SS) |
+| `scripts/check_timing_model` | each port's setup and hold requirement, the resets' slack, clock to output and port transition (late and early) and the clock pins' insertion in the Liberty models, read for max and min analysis as the parent reads them, against the flat block with its SPEF, at every grid point and midpoint of each table, in `func`, `shift` and with `scan_en` free, within 1 ps on the grid and 2 ps between, at SS, TT and FF; 1.0's scalar models at ideal edges within 1 ps or 1% | `tests/cases/timing_model_dropped_axis.py` and `timing_model_moved_entry.py` against the committed models (in CI), `timing_model_late_output.sed` (run r16, SS) |
+| `scripts/reset_pulse.tcl` | least low pulse at `rst_n` and `ring_rst_n` at each corner: Liberty width at the synchronizers' reset pins plus the fall-rise distortion from the pin, with SPEF and derates; every reset load must be a synchronizer | `tests/cases/reset_pulse_unconnected.tcl` (run r23) |
+| `scripts/parent_halo` | distance the parent keeps from each edge by layer and for its cells, from the abstract, the technology LEF and the deck | `tests/cases/parent_halo_pin_outside.sed` (run r23) |
+| `scripts/abutment_drc` | two copies at the west edge (mirrored) and side by side, checked by the platform's deck against each copy alone | `--overlap 2.2` (run r23) |

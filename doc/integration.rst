@@ -823,11 +823,99 @@ What the axes show, at SS (``handoff/1.2/itp_SS.lib`` and
 ``scripts/check_timing_model`` compares each pair with the flat block at
 every grid point and every midpoint of each table, in ``func``, ``shift`` and
 with ``scan_en`` free, within 1 ps on the grid and 2 ps between (plan, Check
-of the models). The models with the kit's load points met every grid point
-and missed the midpoint bar on the port transitions of ``ring_out`` and
-``scan_out`` above about 23 fF, by up to 4.8 ps at FF (run r23). The models
-in ``handoff/1.2/`` and ``handoff/1ghz/`` carry the refined load axis; their
-check is recorded in run r23.
+of the models). The table gives the largest differences of run r23 over the
+three passes. 1.2's models at SS and TT pass every comparison. 2.1's models
+pass every grid point, and miss the 2 ps bar between points on the port
+transitions of ``scan_out`` above about 23 fF (2.12 ps at SS, 2.13 ps at TT,
+4.18 ps at FF) and on one early clock to output at FF (2.29 ps). The block's
+own transition there is not smooth at the picosecond level: at SS it lies
+2.1 ps off the straight line within a 1.44 fF segment, and at FF 4.2 ps
+within 2.8 fF, so the refined load axis narrowed the miss (from 4.6 ps) but
+did not close it. A parent that loads ``scan_out`` above 23 fF should allow
+the figure in the table on its transition. The check was stopped before
+1.2's FF corner and 2.1's free pass at FF had been measured, so those cells
+are empty.
+
+.. list-table:: Largest difference between model and block (ps), grid / midpoints, over func, shift and free
+   :header-rows: 1
+
+   * - Arc kind
+     - 1.2 SS
+     - 1.2 TT
+     - 1.2 FF
+     - 2.1 SS
+     - 2.1 TT
+     - 2.1 FF
+   * - Setup requirement
+     - 0.00 / 0.61
+     - 0.01 / 0.65
+     - - / -
+     - 0.00 / 0.26
+     - 0.00 / 0.41
+     - 0.00 / 0.20
+   * - Hold requirement
+     - 0.00 / 0.76
+     - 0.00 / 0.62
+     - - / -
+     - 0.06 / 1.95
+     - 0.79 / 1.99
+     - 0.22 / 1.97
+   * - Reset slack
+     - 0.00 / 0.02
+     - 0.00 / 0.02
+     - - / -
+     - 0.00 / 0.06
+     - 0.00 / 0.02
+     - 0.00 / 0.07
+   * - Clock to output, late
+     - 0.00 / 0.75
+     - 0.00 / 1.15
+     - - / -
+     - 0.00 / 1.36
+     - 0.00 / 1.35
+     - 0.00 / 1.33
+   * - Clock to output, early
+     - 0.00 / 0.70
+     - 0.00 / 1.02
+     - - / -
+     - 0.00 / 1.23
+     - 0.00 / 1.23
+     - 0.00 / 2.29
+   * - Port transition, late
+     - 0.00 / 1.15
+     - 0.00 / 1.73
+     - - / -
+     - 0.00 / 2.12
+     - 0.00 / 2.13
+     - 0.00 / 4.17
+   * - Port transition, early
+     - 0.00 / 1.15
+     - 0.00 / 1.73
+     - - / -
+     - 0.00 / 2.12
+     - 0.00 / 2.13
+     - 0.00 / 4.18
+   * - Insertion, late
+     - 0.00 / 0.42
+     - 0.00 / 0.42
+     - - / -
+     - 0.00 / 0.25
+     - 0.00 / 0.25
+     - 0.00 / 0.23
+   * - Insertion, early
+     - 0.00 / 0.32
+     - 0.00 / 0.34
+     - - / -
+     - 0.00 / 0.19
+     - 0.95 / 1.13
+     - 0.06 / 0.17
+
+In ``shift`` the model is pessimistic where the modes differ, as the safe
+side of the check allows: the setup requirement of ``ring_in`` by up to
+174 ps, its hold requirement by up to 62 ps and the latest ``ring_clk``
+insertion by up to 14 ps (2.1, SS), because ``ring_in`` reaches registers
+through their data inputs in ``func`` that it does not reach while
+``scan_en`` is high.
 
 What the models still leave out:
 

@@ -40,19 +40,8 @@ release build and the worst paths.
        outline, pin positions and pin order, with its own settings,
        constraints, floorplan step and ECO driver; views in
        ``handoff/1ghz/``
-   * - 1.2
-     - 2b47ede
-     - 2026-12-24
-     - ``make signoff`` (1.0, then ``make fold-signoff``)
-     - ``runs/r23_releases_1_2_and_2_1.rst``
-     - 1.1's layout with timing models over the pins' transitions and the
-       outputs' loads, one pair per corner for both modes, in
-       ``handoff/1.2/``; the bench's ``core_reset`` drives the configuration
-       handshake at six locked ring phases
-   * - 2.1
-     - 2b47ede
-     - 2026-12-24
-     - ``make 1ghz-signoff``
-     - ``runs/r23_releases_1_2_and_2_1.rst``
-     - 2.0's layout with the same kind of timing models in
-       ``handoff/1ghz/``
+
+Releases 1.2 and 2.1 (1.1 and 2.0 with timing models over the pins'
+transitions and the outputs' loads) are prepared at eb512b6 but not signed
+off: run r23 stopped before the model check and the sign-off of their views
+were complete (``runs/r23_releases_1_2_and_2_1.rst``).

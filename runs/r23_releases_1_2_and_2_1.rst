@@ -105,9 +105,32 @@ views the deviation stayed near 1 ps as the segments were halved (1.45,
 1.24, 1.04 and 1.01 ps at 1.2's SS), so the curve is not smooth at the
 picosecond level there.
 
-The third views (commits a92d74a and eb512b6) were checked by ``make
-1ghz-signoff THREADS=8`` and ``make fold-signoff THREADS=6`` side by side;
-their outcome follows below.
+The third views (commits a92d74a and eb512b6) went to ``make 1ghz-signoff
+THREADS=8`` and ``make fold-signoff THREADS=6`` side by side. Their model
+checks took about 25 minutes a session with the longer load axes (up to 26
+points), so both runs were stopped after 45 minutes, with the sessions of
+SS and TT done for both releases and those of FF done for 2.1's ``func`` and
+``shift`` passes. The comparison side of the check was then run on the saved
+figures (``runs/r23_model_check.txt``):
+
+- 1.2 at SS and TT: every comparison passes, 114 lines, the largest
+  midpoint difference 1.73 ps (a port transition at TT).
+- 2.1: every grid point passes. The midpoint bar is missed on the port
+  transitions of ``scan_out`` (2.12 ps at SS and 2.13 ps at TT at 45.36 fF,
+  4.18 ps at FF at 80.79 fF) and on one early clock to output at FF
+  (2.29 ps). The block's transition lies 2.1 ps off the straight line
+  within the 1.44 fF segment from 44.64 to 46.08 fF at SS, so it is not
+  smooth there, and the refinement stopped at its four rounds.
+
+.. code-block:: text
+
+   FAIL SS free transition_max midpoint: ... largest difference 2.12 ps (scan_out[2] rise at data 237 ps, clock 3 ps, load 45.36 fF)
+     scan_out[2] rise at data 237 ps, clock 3 ps, load 45.36 fF: block 290.64 ps, model 288.53 ps
+   FAIL FF func transition_max midpoint: ... largest difference 4.17 ps (scan_out[0] rise at data 236.75 ps, clock 3 ps, load 80.79 fF)
+
+Not run for these views: 1.2 at FF, 2.1's free pass at FF, the sign-off
+runs of both configurations, and ``signoff run ... --release`` for either.
+Releases 1.2 and 2.1 are therefore not signed off.
 
 Sign-off of the second views
 ----------------------------

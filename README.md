@@ -9,8 +9,9 @@ predictions and restores the path history exactly. A register ring carries the
 configuration and event counters. The block is one flat level in ASAP7, in two
 speed grades of one outline and pin order: 850 MHz (1,176 ps, releases 1.0,
 1.1 and 1.2) and 1 GHz (1,000 ps, releases 2.0 and 2.1). Releases 1.2 and 2.1
-keep the layouts of 1.1 and 2.0 and hand over timing models that follow the
-parent's transitions and loads in both modes.
+keep the layouts of 1.1 and 2.0 with timing models that follow the parent's
+transitions and loads in both modes; they are prepared but not yet signed
+off.
 
 ![itp 1.1, routed, without fill](runs/layout_final.png)
 
@@ -30,8 +31,6 @@ signed it off.
 | 1.0 | 35af58c | the whole block from RTL to GDS (`make signoff`, run r18, rebuilt in r19) |
 | 1.1 | 4e23de4 | 1.0 with address bits 45:21 folded into the tag, by an ECO on 1.0's routed database (`make fold-signoff`, run r20) |
 | 2.0 | 35c3406 | the 1 GHz grade: 1.1's RTL built from RTL to GDS at 1,000 ps in 1.1's outline, pins and pin order (`make 1ghz-signoff`, run r22) |
-| 1.2 | 2b47ede | 1.1's layout with timing models over the pins' transitions and the outputs' loads, for both modes (`make signoff`, run r23) |
-| 2.1 | 2b47ede | 2.0's layout with the same kind of timing models (`make 1ghz-signoff`, run r23) |
 
 Release 1.0 read only `req_pc[20:2]`, so two branches 2 MB apart aliased.
 Release 1.1 XORs bits 45:21 onto bits 20:9 ahead of the request register
@@ -53,6 +52,19 @@ patched RTL and the frozen table met. Release 2.0, the 1 GHz grade, was built
 from RTL in a clean clone by `make 1ghz` and signed off there (run r22): `make
 1ghz-signoff` SIGNOFF PASS with 28 checks passed and every own check passed,
 then `signoff run signoff/itp_1ghz.toml --release` SIGNOFF PASS with 30 passed, the lock check and the record included. Its stage keys leave every 1.0 and 1.1 stage as it was (r22).
+
+**Releases 1.2 and 2.1 are not signed off.** Their views (1.1's and 2.0's
+layouts with timing models over the pins' transitions and the outputs' loads,
+one pair per corner for both modes) are committed at eb512b6 in
+`handoff/1.2/` and `handoff/1ghz/`, built in run r23 from a clean clone whose
+layout stages all kept their keys. The model check passed every comparison
+of 1.2 at SS and TT and every grid point of 2.1, and missed its 2 ps bar
+between points on 2.1's `scan_out` transitions (up to 4.2 ps at FF). Run r23
+stopped before 1.2 at FF, 2.1's free pass at FF, the sign-off of these views
+and the `--release` runs. The earlier views of r23 (commit 90acce4) gave
+`make 1ghz-signoff` SIGNOFF PASS (29 passed, own checks 5 of 5) and 1.0's
+part of `make signoff` SIGNOFF PASS (29 passed, own checks 5 of 5) before
+their model checks missed the same bar.
 
 CI (`.ci/run`) on a clean clone of 35c3406 passed 28 checks and failed none, in 21 min 11 s at 6 threads, beside the 8-thread release run of 2.0; the later commits change documents and run records only.
 
@@ -78,11 +90,12 @@ Closed:
 - Timing models that agree with the flat block at SS, TT and FF, for 1.0 and
   1.1 at ideal edges, and integration notes that say what changes for the
   parent in each release.
-- Releases 1.2 and 2.1: timing models with the pins' transitions and the
-  outputs' loads as table axes, transitions at the port, input capacitance,
-  limits and the scan ports' arcs, one pair per corner for both modes,
-  reviewed before the first run (review rows 32 to 37) and checked against
-  the flat block at every grid point and midpoint (run r23).
+- The generator of the views of 1.2 and 2.1: timing models with the pins'
+  transitions and the outputs' loads as table axes, transitions at the port,
+  input capacitance, limits and the scan ports' arcs, one pair per corner for
+  both modes, reviewed before the first run (review rows 32 to 37), and the
+  check that compares them with the flat block at every grid point and
+  midpoint, seen failing on a dropped axis and a moved entry in CI.
 - The configuration handshake driven at six locked ring phases at both core
   periods (`core_reset`), which catches the grade's former survivor; main
   draws of 28 of 30 and 20 of 20 for 1.0, 1.1 and the grade.
@@ -115,9 +128,15 @@ Open:
   and insertion by up to 6.5 ps at SS), with the output driver's transition
   tables and reset arcs that take the synchronizer's clock latency off the
   requirement. 1.2 and 2.1 replace them for the parent.
+- Releases 1.2 and 2.1 are not signed off (see Status). 2.1's models miss
+  the check's 2 ps bar between points on the `scan_out` port transitions
+  above about 23 fF (up to 4.18 ps at FF), where the block's own transition
+  is not smooth at the picosecond level; 1.2 at FF and 2.1's free pass at FF
+  were not compared; no `--release` run was made.
 - The models of 1.2 and 2.1 carry both modes in one pair with `scan_en`
   free, so in `shift` some arcs are pessimistic by what that mode does not
-  reach (run r23 gives the figures), and they take every input at one
+  reach (2.1 at SS: `ring_in` setup by up to 174 ps and hold by 62 ps, the
+  latest `ring_clk` insertion by 14 ps), and they take every input at one
   transition and every output at one load at a time.
 - 1.0's final database of run r23 differs from r19's in its bytes at a
   checkout path of the same length, on a replaced machine; its ECO figures,
@@ -166,7 +185,7 @@ a cell names run r23.
 | scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist | the same | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist |
 | clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 540 ICGx5 copies at their flop groups (1.0, r19) | the same | 63 ICGx1 in synthesis, placed as 608 ICGx5 copies |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 in the main draw with the locked ring phases (1.0 the same); 30 of 30 and 19 of 20 with `--seed 7` on 1.1's bench | the same | 28 of 30 and 20 of 20 in the main draw at 1 ns with the locked ring phases (2.0: 27 of 30) |
-| timing models (1.2, 2.1) | the parent's transitions and loads, both modes | tables over data and clock transition (8 points each) and load (9 to 11 points); checked against the flat block (run r23) | the same | tables over data and clock transition (8 points each) and load (10 or 11 points); checked against the flat block (run r23) |
+| timing models (1.2, 2.1) | the parent's transitions and loads, both modes | 1.2's tables over data and clock transition (8 points each) and load (16 to 26 points); every comparison passes at SS and TT (largest 1.73 ps between points), FF not measured (run r23) | the same | 2.1's tables, load 18 to 22 points; every grid point within 0.95 ps; between points 2 ps missed on `scan_out` transitions (2.12, 2.13 and 4.18 ps at SS, TT and FF) and one early clock to output (2.29 ps, FF) (run r23) |
 | four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and both final netlists (r19, r20) | the same | none unknown on the final netlist |
 | coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) | the same | 100% and 100% at 1 ns (`make 1ghz-function`) |
 

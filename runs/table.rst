@@ -387,3 +387,19 @@ marker count.
      - 0
      - 6,079.0 (routed)
      - r22_release_2_0
+   * - r23
+     - 1.0, 1.1 and the 1 GHz grade, clean clone of a5e0d82, brought to
+       eb512b6
+     - 14
+     - layouts rebuilt with unchanged keys; views of 1.2 and 2.1 written
+       three times; model check of the third views stopped before FF of 1.2
+       and the grade's free pass at FF, 2.1 missing its midpoint bar on
+       ``scan_out`` transitions; 1.0's part of ``make signoff`` and
+       ``make 1ghz-signoff`` SIGNOFF PASS (29 passed each) on the second views
+     - +6.4 and +3.7 (sign-off)
+     - 0.0
+     - +7.6 and +7.0 (sign-off)
+     - 0
+     - 0
+     - 5,912 and 6,079.0 (routed)
+     - r23_releases_1_2_and_2_1

@@ -66,7 +66,7 @@ and the `--release` runs. The earlier views of r23 (commit 90acce4) gave
 part of `make signoff` SIGNOFF PASS (29 passed, own checks 5 of 5) before
 their model checks missed the same bar.
 
-CI (`.ci/run`) on a clean clone of 35c3406 passed 28 checks and failed none, in 21 min 11 s at 6 threads, beside the 8-thread release run of 2.0; the later commits change documents and run records only.
+CI (`.ci/run`) on a clean clone of 90b72ee passed 34 checks and failed none, in 18 min 41 s at 8 threads, with the new model-check steps; the later commits change run records and documents only.
 
 Closed:
 

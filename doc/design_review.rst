@@ -462,3 +462,22 @@ Release 2.0 was read for what its verification and hand-off leave out.
      - ``scripts/scan_shift``, ``scripts/reset_pulse.tcl``,
        ``scripts/parent_halo`` and ``scripts/abutment_drc`` on the final
        databases of 1.1 and 2.0 (run r23)
+   * - 40
+     - The check's midpoint bar is missed on port transitions of
+       ``scan_out`` however densely the load axis is refined. OpenSTA's
+       figures at an output port step as its load grows: its DMP delay
+       calculation takes the pi model's zero-C2 form once C2 falls below a
+       thousandth of C1, and the effective capacitance jumps (2.1 at SS:
+       ``scan_out[2]`` from 44.11 to 45.55 fF at 45.33 fF, 4.4 ps of port
+       transition). A table interpolates a step linearly, so the middle of
+       the segment that holds it is off by half the step.
+     - medium
+     - None in the models, which follow the flat block at every grid point.
+       The step load and height of every output are measured, and the
+       integration notes give them with the check's misses. A refinement
+       that halved bent segments down to 0.02 fF without a round limit was
+       tried and stopped: with a step on most outputs between 23 and 46 fF
+       it added points without end, and the middle of the last segment is
+       still off by half the step. The bar was not changed.
+     - ``scripts/port_steps.tcl`` at SS, TT and FF on the final databases
+       of 1.1 and 2.0, and ``scripts/check_timing_model`` (run r24)

@@ -823,20 +823,17 @@ What the axes show, at SS (``handoff/1.2/itp_SS.lib`` and
 ``scripts/check_timing_model`` compares each pair with the flat block at
 every grid point and every midpoint of each table, in ``func``, ``shift`` and
 with ``scan_en`` free, within 1 ps on the grid and 2 ps between (plan, Check
-of the models). The table gives the largest differences of run r23 over the
-three passes. 1.2's models at SS and TT pass every comparison. 2.1's models
-pass every grid point, and miss the 2 ps bar between points on the port
-transitions of ``scan_out`` above about 23 fF (2.12 ps at SS, 2.13 ps at TT,
-4.18 ps at FF) and on one early clock to output at FF (2.29 ps). The block's
-own transition there is not smooth at the picosecond level: at SS it lies
-2.1 ps off the straight line within a 1.44 fF segment, and at FF 4.2 ps
-within 2.8 fF, so the refined load axis narrowed the miss (from 4.6 ps) but
-did not close it. A parent that loads ``scan_out`` above 23 fF should allow
-the figure in the table on its transition. The check was stopped before
-1.2's FF corner and 2.1's free pass at FF had been measured, so those cells
-are empty.
+of the models). The table gives the largest differences of run r24 over the
+three passes, from ``make signoff`` and ``make 1ghz-signoff``
+(``runs/r24_model_check.txt``). Every grid point of both releases agrees
+within 1 ps (0.95 ps at most). 1.2 passes every comparison at SS and TT.
+Between points, the bar is missed on ``ring_out[5]``, ``ring_out[7]`` (1.2 at
+FF), ``scan_out[2]`` (2.1 at SS and TT) and ``scan_out[0]`` (2.1 at FF), on
+their port transitions and clock to output. Every figure that the check's
+failure lines print lies in a load segment that holds a step of that port's
+own figures (below), and no table can follow those.
 
-.. list-table:: Largest difference between model and block (ps), grid / midpoints, over func, shift and free
+.. list-table:: Largest difference between model and block (ps), grid / midpoints, over func, shift and free (run r24)
    :header-rows: 1
 
    * - Arc kind
@@ -849,66 +846,129 @@ are empty.
    * - Setup requirement
      - 0.00 / 0.61
      - 0.01 / 0.65
-     - - / -
+     - 0.00 / 0.49
      - 0.00 / 0.26
      - 0.00 / 0.41
-     - 0.00 / 0.20
+     - 0.00 / 0.24
    * - Hold requirement
      - 0.00 / 0.76
      - 0.00 / 0.62
-     - - / -
+     - 0.00 / 0.41
      - 0.06 / 1.95
      - 0.79 / 1.99
      - 0.22 / 1.97
    * - Reset slack
      - 0.00 / 0.02
      - 0.00 / 0.02
-     - - / -
+     - 0.00 / 0.01
      - 0.00 / 0.06
      - 0.00 / 0.02
      - 0.00 / 0.07
    * - Clock to output, late
      - 0.00 / 0.75
      - 0.00 / 1.15
-     - - / -
+     - 0.00 / 3.85 (miss)
      - 0.00 / 1.36
      - 0.00 / 1.35
-     - 0.00 / 1.33
+     - 0.00 / 2.54 (miss)
    * - Clock to output, early
      - 0.00 / 0.70
      - 0.00 / 1.02
-     - - / -
+     - 0.00 / 3.47 (miss)
      - 0.00 / 1.23
      - 0.00 / 1.23
-     - 0.00 / 2.29
+     - 0.00 / 2.29 (miss)
    * - Port transition, late
      - 0.00 / 1.15
      - 0.00 / 1.73
-     - - / -
-     - 0.00 / 2.12
-     - 0.00 / 2.13
-     - 0.00 / 4.17
+     - 0.00 / 5.26 (miss)
+     - 0.00 / 2.12 (miss)
+     - 0.00 / 2.13 (miss)
+     - 0.00 / 4.17 (miss)
    * - Port transition, early
      - 0.00 / 1.15
      - 0.00 / 1.73
-     - - / -
-     - 0.00 / 2.12
-     - 0.00 / 2.13
-     - 0.00 / 4.18
+     - 0.00 / 5.26 (miss)
+     - 0.00 / 2.12 (miss)
+     - 0.00 / 2.13 (miss)
+     - 0.00 / 4.18 (miss)
    * - Insertion, late
      - 0.00 / 0.42
      - 0.00 / 0.42
-     - - / -
+     - 0.00 / 0.35
      - 0.00 / 0.25
      - 0.00 / 0.25
      - 0.00 / 0.23
    * - Insertion, early
      - 0.00 / 0.32
      - 0.00 / 0.34
-     - - / -
+     - 0.00 / 0.30
      - 0.00 / 0.19
      - 0.95 / 1.13
      - 0.06 / 0.17
+
+Steps at the output ports. OpenSTA's DMP delay calculation reduces each
+port net to a pi model and takes the model's zero-C2 form once C2 falls below
+a thousandth of C1, which holds the load on the port. At that load the
+effective capacitance jumps by up to the share that the net's resistance
+shielded, and the port's delay and transition step with it. A table
+interpolates a step linearly, so at the middle of the segment that holds it
+the model is off by half the step, however close its points. The step loads
+below are those of ``scripts/port_steps.tcl`` (run r24,
+``runs/r24_port_steps.txt``), which finds each port's step load by bisection
+and times every port just below and above its own:
+
+.. list-table:: Steps inside the load limit, and the largest
+   :header-rows: 1
+
+   * - Release, corner
+     - Outputs with a step inside the limit
+     - Over 2 ps
+     - Over 4 ps
+     - Largest step
+   * - 1.2, SS
+     - 62 of 72
+     - 17
+     - 0
+     - 2.42 ps, ``scan_out[2]`` at 31.38 fF
+   * - 1.2, TT
+     - 63
+     - 18
+     - 0
+     - 3.53 ps, ``scan_out[1]`` at 38.82 fF
+   * - 1.2, FF
+     - 66
+     - 21
+     - 3
+     - 10.61 ps, ``ring_out[5]`` at 76.39 fF (also ``ring_out[7]``
+       8.62 ps at 72.97 fF, ``scan_out[0]`` 6.82 ps at 65.61 fF)
+   * - 2.1, SS
+     - 63
+     - 23
+     - 1
+     - 4.44 ps, ``scan_out[2]`` at 45.33 fF
+   * - 2.1, TT
+     - 63
+     - 18
+     - 1
+     - 4.42 ps, ``scan_out[2]`` at 45.33 fF
+   * - 2.1, FF
+     - 64
+     - 19
+     - 2
+     - 8.32 ps, ``scan_out[0]`` at 81.32 fF (also ``scan_out[2]``
+       4.50 ps at 45.33 fF)
+
+The step comes from the delay calculation, not from the circuit, and the
+parent's own net on the port changes the pi model: a parent that times the
+block flat sees the step at another load, and one that reads the model
+meets only the steps of its own nets. Where the
+parent's load on a port lies within a segment that holds a step over 4 ps,
+the model's figure there may differ from the flat block's by up to half the
+step (5.3 ps at most, ``ring_out[5]`` of 1.2 at FF); elsewhere the bars
+hold. Run r24 tried halving every bent segment down to 0.02 fF; with a step
+on most outputs between 23 and 46 fF, the axes grew without end, and the
+views were kept as in r23.
 
 In ``shift`` the model is pessimistic where the modes differ, as the safe
 side of the check allows: the setup requirement of ``ring_in`` by up to
@@ -1056,7 +1116,8 @@ Releases 1.2 and 2.1
 
 Releases 1.2 and 2.1 are 1.1 and 2.0 with new timing models. The layouts,
 abstracts, netlists, constraints and pin order are those of 1.1 and 2.0, and
-every layout stage built in run r23 kept its key.
+every layout stage built in run r23 kept its key through run r24, which signed
+them off.
 
 What the parent sees change:
 

@@ -780,3 +780,17 @@ the first run:
 It reports the largest error of each arc kind by corner and pass, and must
 fail on a model with a transition axis dropped and on one with a table entry
 moved (``tests/cases``).
+
+Steps in the block's own figures (run r24): OpenSTA's DMP delay calculation
+reduces each output port's net to a pi model and takes its zero-C2 form once
+C2 falls below a thousandth of C1, which holds the port load. At that load
+the effective capacitance, and with it the port's delay and transition,
+step. ``scripts/port_steps.tcl`` finds the step load of every output and its
+height. A table interpolates a step linearly, so at the middle of the
+segment that holds it the model is off by half the step, however narrow the
+segment. Where a step exceeds 4 ps the midpoint bar cannot be met. The bar
+stays at 2 ps, and such misses stand in the check's result with the step
+that causes them. A refinement that halved bent segments down to 0.02 fF
+with no round limit was tried on the views of r23: with a step on most
+outputs between 23 and 46 fF, it added points at every step and was stopped
+after about 35 minutes; the load refinement stays as in r23.

@@ -40,8 +40,25 @@ release build and the worst paths.
        outline, pin positions and pin order, with its own settings,
        constraints, floorplan step and ECO driver; views in
        ``handoff/1ghz/``
+   * - 1.2
+     - d912e41
+     - 2026-12-24
+     - ``make fold-signoff``, after ``make signoff`` of 1.0
+     - ``runs/r24_releases_1_2_and_2_1.rst``
+     - 1.1's layout with timing models over the pins' transitions and the
+       outputs' loads, both modes in one pair per corner (``handoff/1.2/``,
+       written at eb512b6); the model check misses its midpoint bar at FF
+       where the block's port figures step (listed in the README)
+   * - 2.1
+     - d912e41
+     - 2026-12-24
+     - ``make 1ghz-signoff``
+     - ``runs/r24_releases_1_2_and_2_1.rst``
+     - 2.0's layout with the same kind of models (``handoff/1ghz/``, written
+       at a92d74a); the model check misses its midpoint bar at SS, TT and FF
+       where the block's port figures step (listed in the README)
 
-Releases 1.2 and 2.1 (1.1 and 2.0 with timing models over the pins'
-transitions and the outputs' loads) are prepared at eb512b6 but not signed
-off: run r23 stopped before the model check and the sign-off of their views
-were complete (``runs/r23_releases_1_2_and_2_1.rst``).
+1.2 and 2.1 are signed off by ``signoff`` (SIGNOFF PASS in ``make signoff``
+and ``make 1ghz-signoff`` and under ``--release``). The project's own
+timing-model check, which those targets run, fails on them as listed, so
+both targets exit with an error.

@@ -1,5 +1,5 @@
 name,figure,value
-itp,bench_cycles,4141
+itp,bench_cycles,4133
 itp,bench_latency_cycles,5
 itp,bench_lookup_rate_pct,100
 itp,cell_area_um2,5912.03
@@ -10,7 +10,7 @@ itp,exceptions,10
 itp,hold_slack_ns,0.007577
 itp,max_delays_ns,1.176
 itp,period_ns,1.176
-itp,power_mw,100.021
+itp,power_mw,99.9656
 itp,setup_slack_ns,0.00639
 itp,synth_cells,36081
 itp,timed_endpoints,33148

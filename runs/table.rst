@@ -403,3 +403,18 @@ marker count.
      - 0
      - 5,912 and 6,079.0 (routed)
      - r23_releases_1_2_and_2_1
+   * - r24
+     - 1.1 and the 1 GHz grade in the clone of r23, brought to d912e41
+     - 14
+     - releases 1.2 and 2.1: views rebuilt byte-equal; ``make signoff`` and
+       ``make 1ghz-signoff`` SIGNOFF PASS (itp 29, itp_fold 30, itp_1ghz 29
+       passed), the model check missing its midpoint bar at steps of the
+       block's port figures; ``--release`` SIGNOFF PASS (itp_1ghz 30 passed,
+       itp_fold 31 passed)
+     - +6.4 and +3.7 (sign-off)
+     - 0.0
+     - +7.6 and +7.0 (sign-off)
+     - 0
+     - 0
+     - 5,918.2 and 6,079.0 (routed)
+     - r24_releases_1_2_and_2_1

@@ -10,8 +10,9 @@ configuration and event counters. The block is one flat level in ASAP7, in two
 speed grades of one outline and pin order: 850 MHz (1,176 ps, releases 1.0,
 1.1 and 1.2) and 1 GHz (1,000 ps, releases 2.0 and 2.1). Releases 1.2 and 2.1
 keep the layouts of 1.1 and 2.0 with timing models that follow the parent's
-transitions and loads in both modes; they are prepared but not yet signed
-off.
+transitions and loads in both modes; `signoff` passes them, and the project's
+own model check misses its midpoint bar where the block's port figures step
+(see Status).
 
 ![itp 1.1, routed, without fill](runs/layout_final.png)
 
@@ -31,6 +32,8 @@ signed it off.
 | 1.0 | 35af58c | the whole block from RTL to GDS (`make signoff`, run r18, rebuilt in r19) |
 | 1.1 | 4e23de4 | 1.0 with address bits 45:21 folded into the tag, by an ECO on 1.0's routed database (`make fold-signoff`, run r20) |
 | 2.0 | 35c3406 | the 1 GHz grade: 1.1's RTL built from RTL to GDS at 1,000 ps in 1.1's outline, pins and pin order (`make 1ghz-signoff`, run r22) |
+| 1.2 | d912e41 | 1.1's layout with timing models over the parent's transitions and loads, both modes (`make fold-signoff`, run r24); model check missed at FF, listed under Open |
+| 2.1 | d912e41 | 2.0's layout with the same kind of models (`make 1ghz-signoff`, run r24); model check missed at SS, TT and FF, listed under Open |
 
 Release 1.0 read only `req_pc[20:2]`, so two branches 2 MB apart aliased.
 Release 1.1 XORs bits 45:21 onto bits 20:9 ahead of the request register
@@ -53,18 +56,25 @@ from RTL in a clean clone by `make 1ghz` and signed off there (run r22): `make
 1ghz-signoff` SIGNOFF PASS with 28 checks passed and every own check passed,
 then `signoff run signoff/itp_1ghz.toml --release` SIGNOFF PASS with 30 passed, the lock check and the record included. Its stage keys leave every 1.0 and 1.1 stage as it was (r22).
 
-**Releases 1.2 and 2.1 are not signed off.** Their views (1.1's and 2.0's
-layouts with timing models over the pins' transitions and the outputs' loads,
-one pair per corner for both modes) are committed at eb512b6 in
-`handoff/1.2/` and `handoff/1ghz/`, built in run r23 from a clean clone whose
-layout stages all kept their keys. The model check passed every comparison
-of 1.2 at SS and TT and every grid point of 2.1, and missed its 2 ps bar
-between points on 2.1's `scan_out` transitions (up to 4.2 ps at FF). Run r23
-stopped before 1.2 at FF, 2.1's free pass at FF, the sign-off of these views
-and the `--release` runs. The earlier views of r23 (commit 90acce4) gave
-`make 1ghz-signoff` SIGNOFF PASS (29 passed, own checks 5 of 5) and 1.0's
-part of `make signoff` SIGNOFF PASS (29 passed, own checks 5 of 5) before
-their model checks missed the same bar.
+**Releases 1.2 and 2.1: SIGNOFF PASS, with the model check missed where
+the block's port figures step.** Run r24, in the clean clone of r23 brought
+to d912e41 with every layout stage key unchanged, rebuilt the views of both
+byte for byte and ran `make signoff THREADS=6` and `make 1ghz-signoff
+THREADS=8` side by side: SIGNOFF PASS itp (29 passed), itp_fold (30 passed)
+and itp_1ghz (29 passed), own checks 5 of 5 in each. Then `signoff run
+signoff/itp_1ghz.toml --release` gave SIGNOFF PASS with 30 passed, and
+`signoff run signoff/itp_fold.toml --release` SIGNOFF PASS with 31 passed. The
+project's timing-model check, run by both targets, passes every grid point of
+both releases and every comparison of 1.2 at SS and TT, and misses its 2 ps
+bar between points on port transitions and clock to output (1.2 at FF up
+to 5.26 ps; 2.1 up to 2.13 ps at SS and TT and 4.18 ps at FF), so both
+targets exit with an error. Each figure that its failure lines print
+(`ring_out[5]` and `ring_out[7]` of 1.2, `scan_out[2]` and `scan_out[0]` of
+2.1) lies in a load segment that holds a step of that port's own figures: OpenSTA's delay
+calculation turns to another form of the port net's pi model at one load per
+port, and the delay and transition jump by up to 10.6 ps there
+(`scripts/port_steps.tcl`), which no table can follow to better than half
+the jump. The bar was not changed.
 
 CI (`.ci/run`) on a clean clone of 90b72ee passed 34 checks and failed none, in 18 min 41 s at 8 threads, with the new model-check steps; the later commits change run records and documents only.
 
@@ -102,6 +112,9 @@ Closed:
 - Scan chain lengths of the final netlists, the least reset pulse at the
   pins and a halo for the parent, with two copies checked at the seam (run
   r23, integration notes).
+- Releases 1.2 and 2.1 signed off by `signoff` in one clone, under
+  `--release` as well, with every layout key of 1.1 and 2.0 unchanged and the
+  views rebuilt byte for byte (run r24); the model check's misses are open.
 - The worst setup and hold paths of each mode at SS and FF
   (`runs/r19_worst_paths.txt`), and three further DRC draws on 1.0's GDS
   (r19).
@@ -128,11 +141,16 @@ Open:
   and insertion by up to 6.5 ps at SS), with the output driver's transition
   tables and reset arcs that take the synchronizer's clock latency off the
   requirement. 1.2 and 2.1 replace them for the parent.
-- Releases 1.2 and 2.1 are not signed off (see Status). 2.1's models miss
-  the check's 2 ps bar between points on the `scan_out` port transitions
-  above about 23 fF (up to 4.18 ps at FF), where the block's own transition
-  is not smooth at the picosecond level; 1.2 at FF and 2.1's free pass at FF
-  were not compared; no `--release` run was made.
+- The models of 1.2 and 2.1 miss the check's 2 ps bar between points, on
+  port transitions and clock to output, where a port's own figures step
+  (run r24); the figures printed are on `ring_out[5]` and `ring_out[7]` of
+  1.2 at FF (up to 5.26 ps), `scan_out[2]` of 2.1 at SS and TT (2.13 ps) and
+  `scan_out[0]` of 2.1 at FF (4.18 ps). Every output has such a step, from OpenSTA's delay calculation
+  switching its pi-model form at one load; 7 steps (port and corner) exceed 4 ps inside the
+  load limits, and a table is off by half a step at the middle of the
+  segment that holds it. `make fold-signoff` and `make 1ghz-signoff` exit
+  with an error for this. A refinement of the load axis down to 0.02 fF was
+  tried and dropped (it added points at every step without end).
 - The models of 1.2 and 2.1 carry both modes in one pair with `scan_en`
   free, so in `shift` some arcs are pessimistic by what that mode does not
   reach (2.1 at SS: `ring_in` setup by up to 174 ps and hold by 62 ps, the
@@ -161,7 +179,7 @@ Open:
 
 The 850 MHz figures below are those of release 1.1 (run r20) and the 1 GHz
 figures those of release 2.0 (run r22), whose layouts 1.2 and 2.1 keep, unless
-a cell names run r23.
+a cell names run r23 or r24.
 
 ## Targets
 
@@ -185,7 +203,7 @@ a cell names run r23.
 | scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist | the same | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist |
 | clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 540 ICGx5 copies at their flop groups (1.0, r19) | the same | 63 ICGx1 in synthesis, placed as 608 ICGx5 copies |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 in the main draw with the locked ring phases (1.0 the same); 30 of 30 and 19 of 20 with `--seed 7` on 1.1's bench | the same | 28 of 30 and 20 of 20 in the main draw at 1 ns with the locked ring phases (2.0: 27 of 30) |
-| timing models (1.2, 2.1) | the parent's transitions and loads, both modes | 1.2's tables over data and clock transition (8 points each) and load (16 to 26 points); every comparison passes at SS and TT (largest 1.73 ps between points), FF not measured (run r23) | the same | 2.1's tables, load 18 to 22 points; every grid point within 0.95 ps; between points 2 ps missed on `scan_out` transitions (2.12, 2.13 and 4.18 ps at SS, TT and FF) and one early clock to output (2.29 ps, FF) (run r23) |
+| timing models (1.2, 2.1) | the parent's transitions and loads, both modes | 1.2's tables over data and clock transition (8 points each) and load (16 to 26 points); every grid point within 0.01 ps; every comparison passes at SS and TT (largest 1.73 ps between points); at FF 2 ps missed between points on `ring_out[5]` and `ring_out[7]` (up to 5.26 ps), at steps of the block's own figures (run r24) | the same | 2.1's tables, load 18 to 22 points; every grid point within 0.95 ps; between points 2 ps missed on `scan_out[2]` (2.12 and 2.13 ps at SS and TT) and `scan_out[0]` (up to 4.18 ps at FF), at steps of the block's own figures (run r24) |
 | four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and both final netlists (r19, r20) | the same | none unknown on the final netlist |
 | coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) | the same | 100% and 100% at 1 ns (`make 1ghz-function`) |
 
@@ -256,3 +274,4 @@ The project's own checks, each seen failing on its bad input:
 | `scripts/reset_pulse.tcl` | least low pulse at `rst_n` and `ring_rst_n` at each corner: Liberty width at the synchronizers' reset pins plus the fall-rise distortion from the pin, with SPEF and derates; every reset load must be a synchronizer | `tests/cases/reset_pulse_unconnected.tcl` (run r23) |
 | `scripts/parent_halo` | distance the parent keeps from each edge by layer and for its cells, from the abstract, the technology LEF and the deck | `tests/cases/parent_halo_pin_outside.sed` (run r23) |
 | `scripts/abutment_drc` | two copies at the west edge (mirrored) and side by side, checked by the platform's deck against each copy alone | `--overlap 2.2` (run r23) |
+| `scripts/port_steps.tcl` | a measurement, not a pass or fail: for each output port, the load at which OpenSTA's delay calculation turns to the zero-C2 form of the port net's pi model, and the step of the port's delay and transition there, at one corner a session | a missing SPEF (run r24) |

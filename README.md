@@ -76,7 +76,7 @@ port, and the delay and transition jump by up to 10.6 ps there
 (`scripts/port_steps.tcl`), which no table can follow to better than half
 the jump. The bar was not changed.
 
-CI (`.ci/run`) on a clean clone of 90b72ee passed 34 checks and failed none, in 18 min 41 s at 8 threads, with the new model-check steps; the later commits change run records and documents only.
+CI (`.ci/run`) on a clean clone of 4d2d07b passed 34 checks and failed none, in 16 min 32 s at 8 threads; the later commit changes this line only.
 
 Closed:
 

@@ -30,10 +30,22 @@ ci:
 # final views, for release 1.0 and then for the ECO of release 1.1 on its
 # database. The views come first, so that sign-off compares the committed
 # ones with them. Each part always runs, and the target fails if any does.
+# The step tables that the model check of a release measured must be the
+# ones committed beside its models, which CI's checks of those models read.
+define compare_steps
+for corner in SS TT FF; do \
+	  if cmp $(1)/itp_steps_$$corner.txt $(2)/itp_steps_$$corner.txt; then \
+	    echo "PASS step table $$corner: $(2)/itp_steps_$$corner.txt equals the one measured"; \
+	  else \
+	    echo "FAIL step table $$corner: $(2)/itp_steps_$$corner.txt differs from $(1)/itp_steps_$$corner.txt"; status=1; \
+	  fi; \
+	done;
+endef
+
 signoff: gds
 	@status=0; \
 	$(MAKE) handoff || status=1; \
-	TIMING_MODEL_AXES=none THREADS=$(THREADS) scripts/check_timing_model || status=1; \
+	TIMING_MODEL_AXES=none TIMING_MODEL_RELEASE=1.0 THREADS=$(THREADS) scripts/check_timing_model || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff --record || status=1; \
 	scripts/final_checks || status=1; \
 	$(MAKE) fold-signoff || status=1; \

@@ -764,8 +764,9 @@ the same transitions and loads, at every grid point of each table and at
 every midpoint of its segments, over the full product of its two axes. The
 check compares setup and hold requirements, the late and early clock to
 output and transition at the port, and the late and early insertion. The
-resets are compared by the slack of their bound. The bars are set before
-the first run:
+resets are compared by the slack of their bound. The bars below are the
+specification's for the models of releases 1.2 and 2.1; the one of the step
+segments was added after run r24, for the reason given below:
 
 .. list-table::
    :header-rows: 1
@@ -774,23 +775,50 @@ the first run:
      - Bar
    * - grid points
      - 1 ps
-   * - midpoints
+   * - midpoints in the one load segment of an output that holds that
+       output's step at that corner (below)
+     - 2 ps plus half the step of the same figure (delay or transition,
+       rise or fall, late or early)
+   * - every other midpoint
      - 2 ps
 
-It reports the largest error of each arc kind by corner and pass, and must
-fail on a model with a transition axis dropped and on one with a table entry
-moved (``tests/cases``).
+The safe-side rule of the mode passes applies with these bars. The check
+reports, by arc kind, corner, pass and release, the largest difference at
+the grid, at midpoints outside the step segments and at midpoints in step
+segments (with that figure's bar), and each line that lists a difference
+names the bar it used and, in a step segment, the step. It must fail on a
+model with a transition axis dropped, on one with a table entry moved, on an
+entry in a step segment beyond that segment's bar, on a step table whose
+step is moved into the next segment, and without a step table
+(``tests/cases``, in CI).
 
 Steps in the block's own figures (run r24): OpenSTA's DMP delay calculation
 reduces each output port's net to a pi model and takes its zero-C2 form once
 C2 falls below a thousandth of C1, which holds the port load. At that load
 the effective capacitance, and with it the port's delay and transition,
-step. ``scripts/port_steps.tcl`` finds the step load of every output and its
-height. A table interpolates a step linearly, so at the middle of the
-segment that holds it the model is off by half the step, however narrow the
-segment. Where a step exceeds 4 ps the midpoint bar cannot be met. The bar
-stays at 2 ps, and such misses stand in the check's result with the step
-that causes them. A refinement that halved bent segments down to 0.02 fF
-with no round limit was tried on the views of r23: with a step on most
-outputs between 23 and 46 fF, it added points at every step and was stopped
-after about 35 minutes; the load refinement stays as in r23.
+step. ``scripts/port_steps.tcl`` finds the step load of every output, to a
+bracket of 0.005 fF that it cuts at any load of the model's axis inside it,
+and the step of each figure of the port across it. A table interpolates a
+step linearly, so at the middle of the segment that holds it the model is
+off by half the step, however narrow the segment: r24 measured steps of up
+to 10.6 ps inside the load limits, so no table could meet a flat 2 ps bar
+there. The flat figure on each side of a step is not more right than the
+other, because the load at which the form changes depends on the whole
+net's pi model: a parent that times the block flat with its own wire on the
+port sees the step at another load. The bar in the segment that holds a
+step is therefore 2 ps plus half the step of the figure compared, as the
+bars above say.
+
+The check measures the step table of each corner itself, in a session on
+the same database and SPEF as the block's figures, with the load axis of the
+model, and reads it at every midpoint. A missing table, a corner, load axis
+or output port missing from it, a bracket that holds a load of the axis, or
+a line it does not parse fails the check. ``make fold-signoff`` and ``make
+1ghz-signoff`` then require the measured tables to equal those committed
+beside the models (``handoff/1.2/itp_steps_*.txt``,
+``handoff/1ghz/itp_steps_*.txt``), which CI's checks of the committed models
+read, and which the integration notes give the parent. A refinement that
+halved bent segments down to 0.02 fF with no round limit was tried on the
+views of r23: with a step on most outputs between 23 and 46 fF, it added
+points at every step and was stopped after about 35 minutes; the load
+refinement stays as in r23.

@@ -70,7 +70,8 @@ $(addprefix 1ghz-,$(GHZ_STAGES)): 1ghz-%: 1ghz-source
 	@status=0; \
 	FLOW_DIR=$(GHZ_FLOW_DIR) HANDOFF_DIR=$(GHZ_HANDOFF_DIR) FLOW_OVERRIDES=flow/1ghz.tcl FLOW_SDC=$(GHZ_SDC) \
 	  TIMING_MODEL_SDC=$(GHZ_SDC) TIMING_MODEL_SHIFT_SDC=constraints/1ghz/modes/itp_shift.sdc \
-	  TIMING_MODEL_WORK=$(GHZ_DIR)/timing_model THREADS=$(THREADS) scripts/check_timing_model || status=1; \
+	  TIMING_MODEL_WORK=$(GHZ_DIR)/timing_model TIMING_MODEL_RELEASE=2.1 THREADS=$(THREADS) scripts/check_timing_model || status=1; \
+	$(call compare_steps,$(GHZ_DIR)/timing_model/steps,handoff/1ghz) \
 	scripts/compare_abstract handoff/itp.lef $(GHZ_HANDOFF_DIR)/itp.lef || status=1; \
 	signoff run $(GHZ_CONFIG) -j $(THREADS) --out build/signoff-1ghz --record || status=1; \
 	FLOW_DIR=$(GHZ_FLOW_DIR) FLOW_OVERRIDES=flow/1ghz.tcl FLOW_SDC=$(GHZ_SDC) scripts/final_checks || status=1; \

@@ -78,7 +78,9 @@ fold-final-checks: fold-gds
 fold-signoff: fold-gds fold-synth
 	@status=0; \
 	$(MAKE) --no-print-directory fold-handoff || status=1; \
-	FLOW_DIR=$(FOLD_FLOW_DIR) HANDOFF_DIR=$(FOLD_HANDOFF_DIR) THREADS=$(THREADS) scripts/check_timing_model || status=1; \
+	FLOW_DIR=$(FOLD_FLOW_DIR) HANDOFF_DIR=$(FOLD_HANDOFF_DIR) TIMING_MODEL_WORK=$(FOLD_DIR)/timing_model \
+	  TIMING_MODEL_RELEASE=1.2 THREADS=$(THREADS) scripts/check_timing_model || status=1; \
+	$(call compare_steps,$(FOLD_DIR)/timing_model/steps,handoff/1.2) \
 	signoff run $(FOLD_CONFIG) -j $(THREADS) --out build/signoff-fold --record || status=1; \
 	FLOW_DIR=$(FOLD_FLOW_DIR) CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb scripts/final_checks || status=1; \
 	exit $$status

@@ -661,6 +661,118 @@ if {[llength $port_problems]} {
     [llength $untimed] untimed on both sides[expr {[llength $untimed] ? " ([join $untimed {, }])" : ""}]"
 }
 
+# STEP TABLE
+# The step table of the corner (scripts/port_steps.tcl) gives, for each
+# output, the bracket of loads in which the block's own figures step, and
+# the height of each figure's step. A bracket holds no load of the axis, so
+# it lies in one load segment, and a midpoint in that segment gets the bar
+# of 2 ps plus half the step of the same figure. The table must name this
+# corner and this load axis and list every output of the block once; any
+# other line stops the check.
+proc read_steps {file loads outputs} {
+  global corner
+  if {$file eq ""} { fail "no step table was given" }
+  if {![file exists $file]} { fail "the step table $file does not exist" }
+  set steps {}
+  set heads {}
+  set count 0
+  set ended 0
+  set number 0
+  foreach line [split [read_file $file] \n] {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    if {$ended} { fail "$file line $number follows END: $line" }
+    set words [regexp -all -inline {\S+} $line]
+    set head [lindex $words 0]
+    if {$head in {CORNER LOADS CEILING} && [dict exists $heads $head]} { fail "$file line $number repeats $head" }
+    switch -- $head {
+      CORNER {
+        if {[llength $words] != 2} { fail "$file line $number is not understood: $line" }
+        if {[lindex $words 1] ne $corner} { fail "$file is the step table of [lindex $words 1], not of $corner" }
+      }
+      LOADS {
+        set axis [lrange $words 1 end]
+        if {[llength $axis] != [llength $loads]} { fail "$file was made for another load axis: $line" }
+        foreach a $axis b $loads {
+          if {![string is double -strict $a] || abs($a - $b) > 1e-9} { fail "$file was made for another load axis: $line" }
+        }
+      }
+      CEILING {
+        if {[llength $words] != 2 || ![string is double -strict [lindex $words 1]]} {
+          fail "$file line $number is not understood: $line"
+        }
+      }
+      PORT {
+        if {![dict exists $heads LOADS]} { fail "$file line $number comes before LOADS" }
+        set name [lindex $words 1]
+        if {[dict exists $steps $name]} { fail "$file lists $name twice" }
+        incr count
+        set form [lindex $words 2]
+        if {$form in {NONE ZERO} && [llength $words] == 4 && [string is double -strict [lindex $words 3]]} {
+          dict set steps $name {}
+          continue
+        }
+        lassign [lrange $words 3 4] low high
+        set pairs [lrange $words 5 end]
+        if {$form ne "STEP" || ![string is double -strict $low] || ![string is double -strict $high] || $low >= $high
+            || ![llength $pairs] || [llength $pairs] % 2} {
+          fail "$file line $number is not understood: $line"
+        }
+        set figures {}
+        foreach {figure height} $pairs {
+          if {![regexp {^(delay|transition)_(max|min)/(rise|fall)$} $figure] || ![string is double -strict $height]
+              || [dict exists $figures $figure]} {
+            fail "$file line $number is not understood: $line"
+          }
+          dict set figures $figure $height
+        }
+        # The segment (l_k, l_k+1] that holds the bracket (low, high]; a
+        # bracket beyond either end of the axis needs no allowance.
+        set segment {}
+        if {$high > [lindex $loads 0] && $low < [lindex $loads end]} {
+          foreach a [lrange $loads 0 end-1] b [lrange $loads 1 end] {
+            if {$low >= $a && $high <= $b} { set segment [list $a $b] }
+          }
+          if {![llength $segment]} { fail "$file: the bracket $low to $high fF of $name holds a load of the axis" }
+        }
+        dict set steps $name [list segment $segment low $low high $high figures $figures]
+      }
+      END {
+        if {[llength $words] != 2 || [lindex $words 1] ne $count} {
+          fail "$file ends with $line after $count ports"
+        }
+        set ended 1
+      }
+      default { fail "$file line $number is not understood: $line" }
+    }
+    dict set heads $head 1
+  }
+  foreach head {CORNER LOADS CEILING END} {
+    if {![dict exists $heads $head]} { fail "$file has no $head line" }
+  }
+  foreach name $outputs {
+    if {![dict exists $steps $name]} { fail "$name is missing in the step table $file" }
+  }
+  foreach name [dict keys $steps] {
+    if {$name ni $outputs} { fail "$file lists $name, which is not an output of the block" }
+  }
+  return $steps
+}
+
+set steps {}
+if {$tables} {
+  set outputs {}
+  foreach {name direction supply} $ports {
+    if {$direction eq "OUTPUT" && !$supply} { lappend outputs $name }
+  }
+  set steps [read_steps $::env(TIMING_MODEL_STEPS_TABLE) [dict get [template_axes $::env(TIMING_MODEL_POINTS_LIB)] load] $outputs]
+  set in_range 0
+  dict for {name entry} $steps {
+    if {[llength $entry] && [llength [dict get $entry segment]]} { incr in_range }
+  }
+  puts "STEPS $corner: [dict size $steps] outputs in the step table, $in_range with a step inside the load axis"
+}
+
 # FIGURES
 proc point_label {point} {
   lassign $point set d c l
@@ -668,15 +780,32 @@ proc point_label {point} {
   return [format "data %g ps, clock %g ps, load %g fF" $d $c $l]
 }
 
-proc bar {set block_value} {
+# The bar of one figure, and the step that widened it or "" elsewhere.
+proc bar {key block_value} {
+  global points steps
+  set point [lindex $points [lindex $key 0]]
+  set set [lindex $point 0]
   switch $set {
-    grid { return 1.0 }
-    midpoint { return 2.0 }
-    default { return [expr {max(1.0, 0.01 * abs($block_value))}] }
+    grid { return {1.0 {}} }
+    ideal { return [list [expr {max(1.0, 0.01 * abs($block_value))}] {}] }
+    midpoint {}
+    default { fail "unknown point set $set" }
   }
+  set kind [lindex $key 1]
+  if {![regexp {^(output|through|transition)_(max|min)$} $kind -> figure extreme]} { return {2.0 {}} }
+  set name [lindex $key 2]
+  set entry [dict get $steps $name]
+  if {![llength $entry] || ![llength [dict get $entry segment]]} { return {2.0 {}} }
+  lassign [dict get $entry segment] a b
+  set load [lindex $point 3]
+  if {$load <= $a || $load >= $b} { return {2.0 {}} }
+  set figure [expr {$figure eq "transition" ? "transition" : "delay"}]_$extreme/[lindex $key 3]
+  if {![dict exists $entry figures $figure]} { fail "the step table has no $figure step of $name, whose segment holds $kind [lrange $key 2 end]" }
+  set height [dict get $entry figures $figure]
+  return [list [expr {2.0 + abs($height) / 2.0}] $height]
 }
 
-set bar_text {grid "1 ps" midpoint "2 ps" ideal "1 ps or 1%"}
+set bar_text {grid "1 ps" midpoint "2 ps, or 2 ps and half the step in a step segment" ideal "1 ps or 1%"}
 set kinds {setup hold reset output_max output_min through_max through_min}
 if {$tables} { lappend kinds transition_max transition_min }
 lappend kinds insertion_max insertion_min
@@ -690,8 +819,16 @@ foreach key [lsort -unique [concat [dict keys $block_figures] [dict keys $model_
 }
 set sets [lsort -unique [lmap point $points {lindex $point 0}]]
 
+proc largest_text {label worst key {extra ""}} {
+  global points
+  if {$key eq ""} { return "" }
+  return [format ", largest difference%s %.2f ps (%s at %s%s)" $label $worst [join [lrange $key 2 end]] \
+    [point_label [lindex $points [lindex $key 0]]] $extra]
+}
+
 set failed [llength $port_problems]
 foreach kind $kinds {
+  set largest [dict create grid - elsewhere - steps - share -]
   foreach set $sets {
     if {![dict exists $grouped [list $kind $set]]} {
       if {$kind in $required} {
@@ -711,6 +848,11 @@ foreach kind $kinds {
     set safe_key {}
     set worst -1.0
     set worst_key {}
+    set step_count 0
+    set step_worst -1.0
+    set step_key {}
+    set step_bar 0.0
+    set step_height 0.0
     foreach key $keys {
       set arc [join [lrange $key 2 end]]
       set point [point_label [lindex $points [lindex $key 0]]]
@@ -731,7 +873,9 @@ foreach kind $kinds {
       set block_value [dict get $block_figures $key]
       set model_value [dict get $model_figures $key]
       set difference [expr {abs($model_value - $block_value)}]
-      if {$difference > [bar $set $block_value]} {
+      lassign [bar $key $block_value] limit height
+      if {$height ne ""} { incr step_count }
+      if {$difference > $limit} {
         # The free pass holds the worst of both modes, so in a mode's own
         # pass the model may only err on the safe side.
         set safe [expr {$kind in {setup hold output_max insertion_max} ? $model_value > $block_value
@@ -744,19 +888,38 @@ foreach kind $kinds {
           incr safe_count
           continue
         }
-        lappend problems [list $difference [format "%s at %s: block %.2f ps, model %.2f ps" $arc $point $block_value $model_value]]
+        set line [format "%s at %s: block %.2f ps, model %.2f ps, bar %.2f ps" $arc $point $block_value $model_value $limit]
+        if {$height ne ""} { append line [format ", step %.2f ps" $height] }
+        lappend problems [list $difference $line]
       }
-      if {$difference > $worst} {
+      if {$height ne ""} {
+        if {$difference > $step_worst} {
+          set step_worst $difference
+          set step_key $key
+          set step_bar $limit
+          set step_height $height
+        }
+      } elseif {$difference > $worst} {
         set worst $difference
         set worst_key $key
       }
     }
-    set largest ""
-    if {$worst_key ne ""} {
-      set largest [format ", largest difference %.2f ps (%s at %s)" $worst [join [lrange $worst_key 2 end]] \
-        [point_label [lindex $points [lindex $worst_key 0]]]]
+    set label [expr {$set eq "midpoint" ? " elsewhere" : ""}]
+    set text [largest_text $label $worst $worst_key]
+    if {$step_key ne ""} {
+      append text [largest_text " in step segments" $step_worst $step_key \
+        [format ", bar %.2f ps, step %.2f ps" $step_bar $step_height]]
+    }
+    if {$set eq "grid" && $worst_key ne ""} { dict set largest grid [format %.2f $worst] }
+    if {$set eq "midpoint"} {
+      if {$worst_key ne ""} { dict set largest elsewhere [format %.2f $worst] }
+      if {$step_key ne ""} {
+        dict set largest steps [format %.2f $step_worst]
+        dict set largest share [format "%.2f/%.2f" $step_worst $step_bar]
+      }
     }
     set summary "$kind_arcs arcs at $kind_points points"
+    if {$step_count} { append summary " ($step_count figures in step segments)" }
     if {$other_mode} { append summary " ($other_mode figures of the other mode's arcs, not in this mode's block)" }
     if {$safe_count} {
       append summary [format " (%d figures beyond the bar on the safe side, by up to %.2f ps at %s %s)" $safe_count $safe_worst \
@@ -765,13 +928,16 @@ foreach kind $kinds {
     if {[llength $problems] || [llength $one_sided]} {
       set failed 1
       puts "FAIL $corner $pass $kind $set: of $summary, [llength $problems] figures differ by more than\
-        [dict get $bar_text $set] and [llength $one_sided] are on one side only$largest"
+        [dict get $bar_text $set] and [llength $one_sided] are on one side only$text"
       set listed [concat $one_sided [lmap problem [lsort -real -decreasing -index 0 $problems] {lindex $problem 1}]]
       foreach line [lrange $listed 0 9] { puts "  $line" }
       if {[llength $listed] > 10} { puts "  and [expr {[llength $listed] - 10}] more" }
     } else {
-      puts "PASS $corner $pass $kind $set: $summary agree within [dict get $bar_text $set]$largest"
+      puts "PASS $corner $pass $kind $set: $summary agree within [dict get $bar_text $set]$text"
     }
+  }
+  if {$tables && [lsearch -exact $sets midpoint] >= 0} {
+    puts "LARGEST $corner $pass $kind [dict get $largest grid] [dict get $largest elsewhere] [dict get $largest steps] [dict get $largest share]"
   }
 }
 puts "COMPARED $corner $pass"

@@ -1,5 +1,8 @@
 # Usage: FLOW_DIR=... HANDOFF_DIR=... [FLOW_OVERRIDES=...] PORT_STEPS_CORNER=SS
-#   PORT_STEPS_SDC=<shift SDC> openroad -threads 1 -exit -no_init scripts/port_steps.tcl
+#   PORT_STEPS_SDC=<shift SDC> PORT_STEPS_CEILING=<fF>
+#   [PORT_STEPS_DATABASE=<odb>] [PORT_STEPS_SPEF=<spef>]
+#   [PORT_STEPS_LOADS="<load axis, fF>"] [PORT_STEPS_TABLE=<file>]
+#   openroad -threads 1 -exit -no_init scripts/port_steps.tcl
 #
 # Measures, on the final database with its hand-off SPEF and the same setup
 # as the model tables (flow/timing_model_tables.tcl: scan_en free, no SDC
@@ -12,9 +15,16 @@
 # than half its height at the middle of the segment that holds it.
 #
 # For each output port the script finds by bisection the load at which
-# C2 falls below C1 / 1000, and times every port at 0.01 fF below and above
-# its own step load at once. A port whose step load lies beyond
-# PORT_STEPS_CEILING (fF, the model's load limit) is listed as outside.
+# C2 falls below C1 / 1000, to a bracket of 0.005 fF, and times every port
+# at 0.01 fF below and above its own step load at once. A port whose step
+# load lies beyond PORT_STEPS_CEILING (fF, the model's load limit) is listed
+# as outside. PORT_STEPS_DATABASE and PORT_STEPS_SPEF replace the final
+# database and the hand-off SPEF. With PORT_STEPS_LOADS, the load axis of the
+# models, a bracket that holds a point of the axis is cut at that point, by
+# the form the pi model takes there, so that each bracket lies in one load
+# segment of the tables. PORT_STEPS_TABLE names the step table to write,
+# which scripts/check_timing_model reads (its format is described at the
+# end of this file).
 source flow/setup.tcl
 source flow/checks.tcl
 
@@ -23,18 +33,39 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {PORT_STEPS_CORNER PORT_STEPS_SDC HANDOFF_DIR PORT_STEPS_CEILING} {
+foreach name {PORT_STEPS_CORNER PORT_STEPS_SDC PORT_STEPS_CEILING} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set corner $::env(PORT_STEPS_CORNER)
-set spef $::env(HANDOFF_DIR)/itp.spef
+if {[info exists ::env(PORT_STEPS_SPEF)]} {
+  set spef $::env(PORT_STEPS_SPEF)
+} elseif {[info exists ::env(HANDOFF_DIR)]} {
+  set spef $::env(HANDOFF_DIR)/itp.spef
+} else {
+  fail "neither PORT_STEPS_SPEF nor HANDOFF_DIR is set"
+}
+set database $flow_dir/6_final.odb
+if {[info exists ::env(PORT_STEPS_DATABASE)]} { set database $::env(PORT_STEPS_DATABASE) }
 set ceiling $::env(PORT_STEPS_CEILING)
-foreach file [list $flow_dir/6_final.odb $spef $::env(PORT_STEPS_SDC)] {
+if {![string is double -strict $ceiling] || $ceiling <= 0} { fail "PORT_STEPS_CEILING is $ceiling" }
+set axis {}
+if {[info exists ::env(PORT_STEPS_LOADS)]} {
+  set previous 0
+  foreach value $::env(PORT_STEPS_LOADS) {
+    if {![string is double -strict $value] || $value <= $previous} {
+      fail "PORT_STEPS_LOADS is not an increasing list of positive loads: $::env(PORT_STEPS_LOADS)"
+    }
+    lappend axis $value
+    set previous $value
+  }
+  if {[llength $axis] < 2} { fail "PORT_STEPS_LOADS has fewer than two loads" }
+}
+foreach file [list $database $spef $::env(PORT_STEPS_SDC)] {
   if {![file exists $file]} { fail "$file does not exist" }
 }
 
 load_libraries $corner
-read_db $flow_dir/6_final.odb
+read_db $database
 set ::clock_tree_built 1
 unset ::flow_scan_free
 rename set_driving_cell steps_set_driving_cell
@@ -112,18 +143,29 @@ foreach name $ports { dict set drivers $name [driver_of $name] }
 
 # STEP LOADS
 # C2 and C1 both follow the load, so each port's step load is found by
-# bisection, every port at its own load in each round, to 0.005 fF.
+# bisection, every port at its own load in each round, to 0.005 fF, between
+# 0.1 fF, where the pi model must still have its C2, and 200 fF.
 proc zero_c2 {pi} {
   lassign $pi c2 rpi c1
   return [expr {$c2 < $c1 * 1e-3}]
 }
+proc all_at {load} {
+  global ports
+  return [dict create {*}[concat {*}[lmap name $ports {list $name $load}]]]
+}
+set bottom 0.1
 set top 200.0
 set low [dict create]
 set high [dict create]
-apply_loads [dict create {*}[concat {*}[lmap name $ports {list $name $top}]]]
+set from_bottom [dict create]
+apply_loads [all_at $bottom]
 foreach name $ports {
-  if {[zero_c2 [pi_model [dict get $drivers $name]]]} {
-    dict set low $name 0.1
+  if {[zero_c2 [pi_model [dict get $drivers $name]]]} { dict set from_bottom $name 1 }
+}
+apply_loads [all_at $top]
+foreach name $ports {
+  if {![dict exists $from_bottom $name] && [zero_c2 [pi_model [dict get $drivers $name]]]} {
+    dict set low $name $bottom
     dict set high $name $top
   }
 }
@@ -140,6 +182,23 @@ while {1} {
     if {[zero_c2 [pi_model [dict get $drivers $name]]]} { dict set high $name $load } else { dict set low $name $load }
   }
 }
+
+# A bracket that holds a load of the model's axis is cut there, by the form
+# that the pi model takes at that very load, as the block's figure at that
+# grid point has it.
+set cut {}
+dict for {name value} $low {
+  foreach point $axis {
+    if {$point > $value && $point < [dict get $high $name]} { dict set cut $name $point }
+  }
+}
+if {[dict size $cut]} {
+  apply_loads $cut
+  dict for {name load} $cut {
+    if {[zero_c2 [pi_model [dict get $drivers $name]]]} { dict set high $name $load } else { dict set low $name $load }
+  }
+}
+puts "CUT [dict size $cut] brackets at a load of the axis"
 set step_loads {}
 foreach name $ports {
   if {[dict exists $high $name]} { dict set step_loads $name [dict get $high $name] }
@@ -166,9 +225,16 @@ dict for {name load} $step_loads {
 set inside 0
 set over_two 0
 set over_four 0
+set table {}
 foreach name $ports {
+  if {[dict exists $from_bottom $name]} {
+    puts [format "STEP %s %s none: the zero-C2 form already at %.1f fF" $corner $name $bottom]
+    lappend table [format "PORT %s ZERO %.1f" $name $bottom]
+    continue
+  }
   if {![dict exists $step_loads $name]} {
     puts [format "STEP %s %s none up to %.0f fF" $corner $name $top]
+    lappend table [format "PORT %s NONE %.1f" $name $top]
     continue
   }
   set load [dict get $step_loads $name]
@@ -176,11 +242,18 @@ foreach name $ports {
   set ceff_above [lindex [dict get $pi_above $name] 3]
   set largest 0.0
   set largest_key {}
-  dict for {key value} [dict get $figures_above $name] {
+  set steps {}
+  foreach key [lsort [dict keys [dict get $figures_above $name]]] {
+    set value [dict get $figures_above $name $key]
     if {![dict exists $figures_below $name $key]} { fail "$name: $key only above the step" }
     set step [expr {$value - [dict get $figures_below $name $key]}]
+    lappend steps $key [format %.3f $step]
     if {abs($step) > abs($largest)} { set largest $step; set largest_key $key }
   }
+  foreach key [dict keys [dict get $figures_below $name]] {
+    if {![dict exists $figures_above $name $key]} { fail "$name: $key only below the step" }
+  }
+  lappend table [format "PORT %s STEP %.6f %.6f %s" $name [dict get $low $name] $load $steps]
   set where [expr {$load <= $ceiling ? "inside" : "outside"}]
   if {$where eq "inside"} {
     incr inside
@@ -192,3 +265,28 @@ foreach name $ports {
 }
 puts [format "SUMMARY %s: %d output ports, %d steps inside the load limit, %d over 2 ps, %d over 4 ps" \
   $corner [llength $ports] $inside $over_two $over_four]
+
+# STEP TABLE
+# One line for each output port, in name order:
+#   PORT <name> STEP <low> <high> <figure> <step> ...   the zero-C2 form
+#     begins at a load above <low> and at or below <high> (fF); each figure
+#     (delay_max/rise: the latest arrival at the port, rising; transition_min/
+#     fall: the early transition, falling; and so on) steps by <step> ps,
+#     above less below, measured 0.01 fF either side of <high>
+#   PORT <name> NONE 200.0    no zero-C2 form up to 200 fF
+#   PORT <name> ZERO 0.1      the zero-C2 form already at 0.1 fF
+# after CORNER, LOADS (the model's load axis that cut the brackets, or none)
+# and CEILING lines, and before END <number of ports>. It names no path, so
+# that the table of one database is the same file in any checkout.
+if {[info exists ::env(PORT_STEPS_TABLE)]} {
+  set handle [open $::env(PORT_STEPS_TABLE) w]
+  puts $handle "# Step table of the output ports at one corner: generated by scripts/port_steps.tcl"
+  puts $handle "# on the final database and its SPEF (see that script for the format). Do not edit."
+  puts $handle "CORNER $corner"
+  puts $handle "LOADS [expr {[llength $axis] ? [join $axis] : "none"}]"
+  puts $handle "CEILING $ceiling"
+  foreach line $table { puts $handle $line }
+  puts $handle "END [llength $ports]"
+  close $handle
+  puts "TABLE $::env(PORT_STEPS_TABLE)"
+}

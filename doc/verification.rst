@@ -378,7 +378,13 @@ minutes with 4 threads. With the locked ring phases of ``core_reset``
 (releases 1.2 and 2.1), the main draws of 1.0, 1.1 and the grade were run
 again (``make mutants``, ``make fold-function`` and ``make 1ghz-function``,
 3 threads): each caught 28 of 30 and 20 of 20, with the two survivors of the
-table below. The draws of seeds 7, 11 and 23 were not run again.
+table below. Run r25 drew seeds 7, 11 and 23 again on the present bench
+(after the bench change of r23) for release 1.1 and for the grade
+(``signoff run signoff/itp_fold.toml`` and ``signoff/itp_1ghz.toml``,
+``--only lock,design,bench,mutants --seed N -j 1``, 591 to 663 s each). Each
+draw caught what the table gives, and the grade's draws left the same
+survivors as 1.1's, mutant for mutant; the survivors are those that these
+seeds left before, and stay for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -391,16 +397,16 @@ table below. The draws of seeds 7, 11 and 23 were not run again.
      - 28 of 30
      - 20 of 20
      - test enable of a clock gate, armed flag of the configuration copy
-   * - seed 7
+   * - seed 7 (1.1 and grade, run r25)
      - 30 of 30 (one more proved equivalent and replaced)
      - 19 of 20
      - ring address decode of CONTROL
-   * - seed 11
+   * - seed 11 (1.1 and grade, run r25)
      - 28 of 30
      - 19 of 20
      - fold of table 10, bit 28 of MISPREDICTS, configuration load without
        request
-   * - seed 23
+   * - seed 23 (1.1 and grade, run r25)
      - 27 of 30
      - 20 of 20
      - held copy gate open, head distance of a squash, core copy gate enable

@@ -133,9 +133,10 @@ Open:
   a core reset, within the specification's bound, at the same edge as the
   unchanged design reset one cycle later) and a clock gate's test enable
   stuck at 0 (it shows only while `scan_en` is high, and sign-off's design
-  check refuses a checker bound to the gate). Seeds 7, 11 and 23 left one to
-  three more each on the bench of 1.1, and were not drawn again on the
-  present bench.
+  check refuses a checker bound to the gate). Seeds 7, 11 and 23, drawn
+  again on the present bench for 1.1 and the grade (run r25), left one to
+  three more each, the same as before and the same in both (30 of 30 and
+  19 of 20; 28 of 30 and 19 of 20; 27 of 30 and 20 of 20).
 - 1.0's timing models are kept as released: `func` only, at an ideal
   transition on the input and clock pins (20 ps there moves clock to output
   and insertion by up to 6.5 ps at SS), with the output driver's transition
@@ -202,7 +203,7 @@ a cell names run r23 or r24.
 | ECO of 1.1 | no 1.0 cell moved, removed or resized; at most 100 cells added besides fill | 0 moved, 0 removed, 0 resized, 50 added, 87 nets rerouted; ECO stage 407 s | | |
 | scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist | the same | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist |
 | clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 540 ICGx5 copies at their flop groups (1.0, r19) | the same | 63 ICGx1 in synthesis, placed as 608 ICGx5 copies |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 in the main draw with the locked ring phases (1.0 the same); 30 of 30 and 19 of 20 with `--seed 7` on 1.1's bench | the same | 28 of 30 and 20 of 20 in the main draw at 1 ns with the locked ring phases (2.0: 27 of 30) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 in the main draw with the locked ring phases (1.0 the same); with `--seed 7`, `11`, `23` on the present bench of 1.1 and the grade: 30/19, 28/19, 27/20 of 30/20 (run r25) | the same | 28 of 30 and 20 of 20 in the main draw at 1 ns with the locked ring phases (2.0: 27 of 30) |
 | timing models (1.2, 2.1) | the parent's transitions and loads, both modes | 1.2's tables over data and clock transition (8 points each) and load (16 to 26 points); every grid point within 0.01 ps; every comparison passes at SS and TT (largest 1.73 ps between points); at FF 2 ps missed between points on `ring_out[5]` and `ring_out[7]` (up to 5.26 ps), at steps of the block's own figures (run r24) | the same | 2.1's tables, load 18 to 22 points; every grid point within 0.95 ps; between points 2 ps missed on `scan_out[2]` (2.12 and 2.13 ps at SS and TT) and `scan_out[0]` (up to 4.18 ps at FF), at steps of the block's own figures (run r24) |
 | four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and both final netlists (r19, r20) | the same | none unknown on the final netlist |
 | coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) | the same | 100% and 100% at 1 ns (`make 1ghz-function`) |

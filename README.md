@@ -271,8 +271,9 @@ The project's own checks, each seen failing on its bad input:
 | `scripts/check_floorplan.tcl` | starting utilization and 3:2 outline (for the grade, utilization under the placement density), macro legality and orientation, keep-outs, pin sides, scan flops, routing layers | `tests/cases/floorplan_*` (in CI) |
 | `scripts/check_reset` | four-state reset simulation in Icarus: no control output unknown after reset | `tests/cases/reset_*.patch` (in CI) |
 | `scripts/scan_shift` | a random pattern shifted through every chain, lengths and clocks against the chain report | `tests/cases/scan_cut_chain.sed`, `tests/cases/scan_mixed_clock.sed` (in CI) |
-| `scripts/check_timing_model` | each port's setup and hold requirement, the resets' slack, clock to output and port transition (late and early) and the clock pins' insertion in the Liberty models, read for max and min analysis as the parent reads them, against the flat block with its SPEF, at every grid point and midpoint of each table, in `func`, `shift` and with `scan_en` free, within 1 ps on the grid and 2 ps between, at SS, TT and FF; 1.0's scalar models at ideal edges within 1 ps or 1% | `tests/cases/timing_model_dropped_axis.py` and `timing_model_moved_entry.py` against the committed models (in CI), `timing_model_late_output.sed` (run r16, SS) |
+| `scripts/check_timing_model` | each port's setup and hold requirement, the resets' slack, clock to output and port transition (late and early) and the clock pins' insertion in the Liberty models, read for max and min analysis as the parent reads them, against the flat block with its SPEF, at every grid point and midpoint of each table, in `func`, `shift` and with `scan_en` free, within 1 ps on the grid and 2 ps between, or 2 ps and half the step of the same figure in the one load segment of an output that holds its step (step table measured by the check with `scripts/port_steps.tcl` on the same database and SPEF), at SS, TT and FF; 1.0's scalar models at ideal edges within 1 ps or 1% | `tests/cases/timing_model_dropped_axis.py` and `timing_model_moved_entry.py`, and with `timing_model_step_entry.py` an entry beyond a step segment's bar, a step moved into the next segment and a missing step table, against the committed models and step tables (in CI); `timing_model_late_output.sed` (run r16, SS) |
 | `scripts/reset_pulse.tcl` | least low pulse at `rst_n` and `ring_rst_n` at each corner: Liberty width at the synchronizers' reset pins plus the fall-rise distortion from the pin, with SPEF and derates; every reset load must be a synchronizer | `tests/cases/reset_pulse_unconnected.tcl` (run r23) |
 | `scripts/parent_halo` | distance the parent keeps from each edge by layer and for its cells, from the abstract, the technology LEF and the deck | `tests/cases/parent_halo_pin_outside.sed` (run r23) |
 | `scripts/abutment_drc` | two copies at the west edge (mirrored) and side by side, checked by the platform's deck against each copy alone | `--overlap 2.2` (run r23) |
-| `scripts/port_steps.tcl` | a measurement, not a pass or fail: for each output port, the load at which OpenSTA's delay calculation turns to the zero-C2 form of the port net's pi model, and the step of the port's delay and transition there, at one corner a session | a missing SPEF (run r24) |
+| `scripts/port_steps.tcl` | a measurement, not a pass or fail: for each output port, the load bracket (0.005 fF, cut at the model's load axis) at which OpenSTA's delay calculation turns to the zero-C2 form of the port net's pi model, and the step of each of the port's delays and transitions there, at one corner a session; writes the step table that the model check reads (`handoff/1.2/itp_steps_*.txt`, `handoff/1ghz/itp_steps_*.txt`, which `make fold-signoff` and `make 1ghz-signoff` require to equal the measured ones) | a missing SPEF (run r24) |
+| `scripts/steps_rst` | writes the integration notes' step list (`doc/port_steps.inc`) from the committed step tables; stops on a missing table or a line it does not understand | — (a generator) |

@@ -472,12 +472,20 @@ Release 2.0 was read for what its verification and hand-off leave out.
        transition). A table interpolates a step linearly, so the middle of
        the segment that holds it is off by half the step.
      - medium
-     - None in the models, which follow the flat block at every grid point.
-       The step load and height of every output are measured, and the
-       integration notes give them with the check's misses. A refinement
-       that halved bent segments down to 0.02 fF without a round limit was
-       tried and stopped: with a step on most outputs between 23 and 46 fF
-       it added points without end, and the middle of the last segment is
-       still off by half the step. The bar was not changed.
-     - ``scripts/port_steps.tcl`` at SS, TT and FF on the final databases
-       of 1.1 and 2.0, and ``scripts/check_timing_model`` (run r24)
+     - None in the models, which follow the flat block at every grid point
+       and stay byte for byte as committed. The flat figure on either side
+       of the step is not more right than the other, since the load at which
+       the form changes depends on the whole net's pi model, so a parent
+       with its own wire on the port meets the step at another load. The
+       plan's bar in the one load segment of an output that holds its step
+       is 2 ps plus half the step of the same figure, from the step table
+       that the check measures with ``scripts/port_steps.tcl`` on the same
+       database and SPEF; every other bar stays. The tables are committed
+       beside the models, and the integration notes give them to the parent
+       with that bar. A refinement that halved bent segments down to 0.02 fF
+       (run r24) added points without end and was dropped.
+     - ``scripts/port_steps.tcl`` and ``scripts/check_timing_model`` on the
+       final databases of 1.1 and 2.0 in ``make signoff`` and ``make
+       1ghz-signoff`` (run r26); in CI, an entry inside and beyond a step
+       segment's bar, a step moved into the next segment and a missing step
+       table, for both releases

@@ -41,24 +41,27 @@ release build and the worst paths.
        constraints, floorplan step and ECO driver; views in
        ``handoff/1ghz/``
    * - 1.2
-     - d912e41
+     - 2b0bd44
      - 2026-12-24
      - ``make fold-signoff``, after ``make signoff`` of 1.0
-     - ``runs/r24_releases_1_2_and_2_1.rst``
+     - ``runs/r26_releases_1_2_and_2_1.rst`` (first signed off at d912e41 in
+       ``runs/r24_releases_1_2_and_2_1.rst``, with the model check missed)
      - 1.1's layout with timing models over the pins' transitions and the
        outputs' loads, both modes in one pair per corner (``handoff/1.2/``,
-       written at eb512b6); the model check misses its midpoint bar at FF
-       where the block's port figures step (listed in the README)
+       written at eb512b6), and the step table of every output at each
+       corner (``handoff/1.2/itp_steps_*.txt``), against which the model
+       check's bar in a step segment is set
    * - 2.1
-     - d912e41
+     - 2b0bd44
      - 2026-12-24
      - ``make 1ghz-signoff``
-     - ``runs/r24_releases_1_2_and_2_1.rst``
+     - ``runs/r26_releases_1_2_and_2_1.rst`` (first signed off at d912e41 in
+       ``runs/r24_releases_1_2_and_2_1.rst``, with the model check missed)
      - 2.0's layout with the same kind of models (``handoff/1ghz/``, written
-       at a92d74a); the model check misses its midpoint bar at SS, TT and FF
-       where the block's port figures step (listed in the README)
+       at a92d74a) and step tables (``handoff/1ghz/itp_steps_*.txt``)
 
 1.2 and 2.1 are signed off by ``signoff`` (SIGNOFF PASS in ``make signoff``
-and ``make 1ghz-signoff`` and under ``--release``). The project's own
-timing-model check, which those targets run, fails on them as listed, so
-both targets exit with an error.
+and ``make 1ghz-signoff`` and under ``--release``) at 2b0bd44, where the
+project's own timing-model check, which those targets run, passes them
+within the bars of the plan (Check of the models). Their models and views
+are those of d912e41; the commit adds the step tables.

@@ -418,3 +418,34 @@ marker count.
      - 0
      - 5,918.2 and 6,079.0 (routed)
      - r24_releases_1_2_and_2_1
+   * - r25
+     - 414eba9 to 44377b7 (no bench, RTL or configuration change between)
+     - 14
+     - mutation seeds 7, 11 and 23 drawn again for 1.1 and the grade
+       (``signoff run --only lock,design,bench,mutants --seed N -j 1``, 591
+       to 663 s each): 30/19, 28/19 and 27/20 of 30/20, the survivors of
+       before; a layout rebuild in ``/work/r25a`` was cut off with its
+       machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``doc/verification.rst`` (Mutants)
+   * - r26
+     - 78bc7bd (layouts), 2b0bd44 (sign-off)
+     - 14
+     - every layout rebuilt from an empty build (1.0 and the grade at r19's
+       and r22's checksums), views byte-equal; step tables measured and
+       committed; ``make signoff`` and ``make 1ghz-signoff`` SIGNOFF PASS
+       (itp 29, itp_fold 30, itp_1ghz 29 passed), model check passed with
+       the step-segment bar, both exit 0; ``--release`` SIGNOFF PASS
+       (itp_fold 31, itp_1ghz 30 passed)
+     - +6.4 and +3.7 (sign-off)
+     - 0.0
+     - +7.6 and +7.0 (sign-off)
+     - 0
+     - 0
+     - 5,918.2 and 6,079.0 (routed)
+     - r26_releases_1_2_and_2_1

@@ -149,8 +149,10 @@ Ports
      -
      - Scan chain outputs
 
-Every input is registered at the block edge, except the resets and the scan
-ports. Every output comes from a flop through at most one gate.
+Every input except the resets, the scan ports and ``ring_in`` is registered at
+the block edge, ``req_pc`` behind the fold's XOR gates. ``ring_in`` passes the
+hop's logic into the ``ring_out`` register. Every output comes from a flop
+through at most one gate.
 
 Sizes
 -----
@@ -187,19 +189,96 @@ it first (see Squash). The block never reorders predictions.
 Fields of the address
 ~~~~~~~~~~~~~~~~~~~~~
 
+Every field is taken from the folded address ``pc_fold[20:2]``, which the block
+forms from ``req_pc`` between the port and the request register. Bits 8:2 pass
+unchanged. Bits 45:21 are XORed onto bits 20:9 in groups of 12, so bit ``j`` of
+45:21 lands on fold bit ``(j - 21) mod 12``, which is
+``pc_fold[9 + (j - 21) mod 12]``. Bits 1:0 are not read.
+
+.. list-table:: Folded address bits 20:9
+   :header-rows: 1
+
+   * - Fold bit
+     - ``pc_fold`` bit
+     - XOR of
+   * - 0
+     - 9
+     - ``req_pc[9]``, ``req_pc[21]``, ``req_pc[33]``, ``req_pc[45]``
+   * - 1
+     - 10
+     - ``req_pc[10]``, ``req_pc[22]``, ``req_pc[34]``
+   * - 2
+     - 11
+     - ``req_pc[11]``, ``req_pc[23]``, ``req_pc[35]``
+   * - 3
+     - 12
+     - ``req_pc[12]``, ``req_pc[24]``, ``req_pc[36]``
+   * - 4
+     - 13
+     - ``req_pc[13]``, ``req_pc[25]``, ``req_pc[37]``
+   * - 5
+     - 14
+     - ``req_pc[14]``, ``req_pc[26]``, ``req_pc[38]``
+   * - 6
+     - 15
+     - ``req_pc[15]``, ``req_pc[27]``, ``req_pc[39]``
+   * - 7
+     - 16
+     - ``req_pc[16]``, ``req_pc[28]``, ``req_pc[40]``
+   * - 8
+     - 17
+     - ``req_pc[17]``, ``req_pc[29]``, ``req_pc[41]``
+   * - 9
+     - 18
+     - ``req_pc[18]``, ``req_pc[30]``, ``req_pc[42]``
+   * - 10
+     - 19
+     - ``req_pc[19]``, ``req_pc[31]``, ``req_pc[43]``
+   * - 11
+     - 20
+     - ``req_pc[20]``, ``req_pc[32]``, ``req_pc[44]``
+
 .. list-table::
    :header-rows: 1
 
    * - Name
      - Definition
    * - set
-     - ``req_pc[8:2]``
+     - ``pc_fold[8:2]``, which equals ``req_pc[8:2]``
    * - tag
-     - ``req_pc[20:9]``
+     - ``pc_fold[20:9]``
    * - base index
-     - ``req_pc[9:2] ^ req_pc[17:10]``
+     - ``pc_fold[9:2] ^ pc_fold[17:10]``
    * - path bits
-     - ``req_pc[5:2] ^ req_pc[9:6]`` (4 bits)
+     - ``pc_fold[5:2] ^ pc_fold[9:6]`` (4 bits)
+
+The fold has no register of its own. The request register holds
+``pc_fold[20:2]`` in place of ``req_pc[20:2]``, so every field sees the fold:
+
+- the set keeps ``req_pc[8:2]``, because the fold leaves bits 8:2 alone;
+- the tag is ``req_pc[20:9]`` XOR ``req_pc[32:21]``, ``req_pc[44:33]`` and
+  ``req_pc[45]`` on its bit 0, which is the purpose of the fold;
+- the base index sees fold bits 0 to 8, and the path bits see fold bit 0.
+
+Two addresses alias exactly when their ``pc_fold[20:2]`` are equal. Two
+addresses that differ in exactly one of bits 45:21 differ in exactly one fold
+bit, so their tags differ and neither can hit the other's entry. Where that
+fold bit is one of 0 to 8 (bits 21 to 29, 33 to 41 and 45), their base index
+differs too, so they also read other weight rows. Bits 30 to 32 and 42 to 44
+land on fold bits 9 to 11, which only the tag sees. Nothing relies on the rows.
+
+Two addresses that the fold maps to one folded address get one set, one tag,
+one base index and one set of path bits, so the block takes them for one
+branch. Two that differ only in bits 21 and 33, which both land on fold bit 0,
+are one example. The one looked up after the other has been trained hits the
+other's entry and is predicted with the other's target. Its resolve then
+trains as for any branch of that tag (see Training rule), and a mispredict
+allocates it an entry of its own with the same tag.
+
+The fold also makes aliases that release 1.0 did not have. An address and the
+same address with bits 9 and 21 both flipped have one folded address, where
+1.0 gave them different tags. In 1.0 every pair that differed only in bits
+45:21 aliased.
 
 History and index hash
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +367,9 @@ valid and its tag equals the request's tag. Its score is the sum of its
      - the request's record ID
 
 Prediction enable and the threshold are the core copies of the configuration
-(see Registers). With prediction disabled, the record still keeps the real hit,
+(see Registers). A lookup accepted at edge ``a`` takes the threshold at edge
+``a + 4`` and prediction enable at edge ``a + 5``, each from the copy held
+before that edge. With prediction disabled, the record still keeps the real hit,
 ways and low-margin flag, so training goes on.
 
 Records
@@ -383,7 +464,9 @@ A request accepted at edge ``s`` and removed by that squash never advances
 - Otherwise ``squash_id`` names one of the 16 allocations ``F - 16`` to
   ``F - 1``, the one whose ID it equals. If fewer than that many allocations
   were made since reset and the named one does not exist, the whole squash is
-  ignored, including for a request accepted at edge ``s``.
+  ignored, including for a request accepted at edge ``s``. An ignored squash
+  is still registered: it holds ``req_ready`` low, blocks retirement at
+  ``s + 1`` and counts in SQUASHES.
 - When the named allocation ``p`` is older than the tail (``p < T``),
   allocations ``p`` to ``T - 1`` are removed as well, live or retired. When it
   was already removed (``p >= T``), only a request accepted at edge ``s`` is
@@ -506,11 +589,14 @@ second clock edge after the pin rises.
        copy of the configuration.
    * - Pin rises
      - ``rslv_ready`` rises at the second ``clk`` edge. The clearing sweep
-       writes every row of every memory (weights 0, entries invalid), then
+       writes every row of every memory (every bit 0), then
        ``req_ready`` rises once a configuration transfer has also arrived.
        That is within 300 cycles of the pin rising, or within 12 ring cycles
-       plus 12 cycles if that is longer.
-     - Symbols are taken from the third ``ring_clk`` edge on.
+       plus 12 cycles if that is longer, or within 12 ring cycles plus 12
+       cycles of ``ring_rst_n`` rising, if that is later.
+     - Symbols are taken from the third ``ring_clk`` edge on. A frame whose
+       header arrives at that edge or later is served. Body symbols of a
+       frame that the reset cut pass unchanged and are ignored.
 
 A transfer on a port in the cycle in which its reset pin falls may be lost.
 Counter shadows in the ring domain keep their values while the core is in
@@ -521,10 +607,29 @@ Register ring
 
 ``ring_in`` and ``ring_out`` carry one 8-bit symbol each ``ring_clk`` cycle.
 The block is one hop: every symbol leaves on ``ring_out`` one ring cycle after
-it arrives, changed only as described here. The idle symbol is ``0x00``.
+it arrives, changed only as described here. Bits 7 and 6 give the class of a
+symbol.
 
-A frame is six symbols: a header, a register address and four data bytes,
-least significant first.
+.. list-table:: Symbol classes
+   :header-rows: 1
+
+   * - Bits 7:6
+     - Class
+     - Bits 5:0
+   * - ``1x``
+     - header
+     - see the header table
+   * - ``01``
+     - body
+     - six payload bits
+   * - ``00``
+     - gap
+     - ignored (the idle symbol is ``0x00``)
+
+A frame is eight symbols: a header and seven body symbols. The payload of the
+first body symbol is the register address. The other six carry the 32 data
+bits, least significant first, six to a symbol, and the last of them carries
+bits 31:30 in payload bits 1:0 with 0 above.
 
 .. list-table:: Header symbol
    :header-rows: 1
@@ -540,18 +645,34 @@ least significant first.
    * - 4:0
      - hop count
 
-A symbol with bit 7 set starts a frame only when no frame is in progress. A
-hop that sees a header with ``done`` clear:
+A header starts a frame wherever it arrives. A frame ends after its seventh
+body symbol, or earlier at a gap or a header. A frame that ends early was cut
+by a ring reset, at this hop or at one before it, and it is lost: no register
+of any hop changes because of it, and a hop that serves it stops at the cut.
+Body symbols that arrive while no frame is in progress pass unchanged and are
+ignored.
+
+A hop that sees a header with ``done`` clear:
 
 - with a hop count of 0, serves the frame and passes it on with ``done`` set;
 - otherwise passes it on with the hop count decremented.
 
-A header with ``done`` set passes unchanged. A served read leaves with its four
-data bytes replaced by the register's value. The value is copied into a holding
-register at the ring edge that takes the address symbol, so all four bytes come
-from one copy. A served write passes unchanged and writes the register at the
-ring edge that takes the last data byte. Writes to read-only or unknown
+A header with ``done`` set passes unchanged, and so does a served header's
+hop count of 0. A served read leaves with the payloads of its six data symbols
+replaced by the register's value. The value is copied into a holding register
+at the ring edge that takes the address symbol, so all six come from one copy.
+Only body symbols are replaced, so the gap or header of a cut stays in its
+place, and a read that was cut before it reached the serving hop stays cut. A served write passes unchanged and writes the register
+at the ring edge that takes its last data symbol, so a write that is cut
+changes nothing. A write takes its value from data bits 7:0 alone, and
+addresses are decoded on all six payload bits. Writes to read-only or unknown
 addresses are ignored, and reads of unknown addresses return 0.
+
+The sender of the ring sends any number of gaps between frames, or none. A
+frame that comes back to it with a gap or a header among its eight symbols was
+cut and is lost, and the sender sends it again. A write repeated in this way
+is harmless, because a write that was served before the cut was applied whole
+and the registers hold values.
 
 Registers
 ~~~~~~~~~
@@ -628,7 +749,9 @@ cycles before the read's address symbol arrived, never a mixture of two
 values. The core copy of the configuration is cleared to the reset values by a
 core reset and loaded again before ``req_ready`` first rises. A ring reset alone
 returns the ring registers to their reset values, and the next transfer carries
-those to the core. After a ring reset the counters read 0 until the first
+those to the core. While the core domain runs, it arrives within 12 ring cycles
+plus 12 ``clk`` cycles of ``ring_rst_n`` rising. A write that has not reached
+the core copy when ``ring_rst_n`` falls may never reach it. After a ring reset the counters read 0 until the first
 counter transfer arrives. While the core domain runs, it arrives within 10 ring
 cycles plus 6 ``clk`` cycles of ``ring_rst_n`` rising.
 
@@ -639,15 +762,11 @@ table only.
 
 STATUS bit 1 is set by a write to CONTROL or THRESHOLD, by a ring reset and
 while the ring domain sees the core domain in reset. It clears once a copy
-loaded after the last of these has been acknowledged by the core domain. A
-STATUS read right behind a write shows 1. Both STATUS bits may read either way
+loaded after the last of these has been acknowledged by the core domain. It
+clears within 16 ring cycles plus 12 ``clk`` cycles of the last write, or of
+``ring_rst_n`` or ``rst_n`` rising. A STATUS read right behind a write shows 1. Both STATUS bits may read either way
 for 3 ring cycles plus 2 ``clk`` cycles after ``rst_n`` changes, because they
 pass through a synchronizer.
-
-After a ring reset, or while no frame is in progress, a hop takes the next
-symbol with bit 7 set as a header. A write takes its value from data byte 0
-alone, and addresses are decoded on all 8 bits. A served header keeps its hop
-count of 0 and only sets ``done``.
 
 Scan
 ----

@@ -28,11 +28,18 @@ cycle after it. It holds:
 - the clearing sweep, and from all of these the ``ce`` and ``we`` that every
   macro must see at each edge.
 
-A second class, ``itp_ring_model``, steps on ``ring_clk`` at frame level. It
-forwards every symbol one ring cycle later, serves frames with a hop count of
-0, keeps CONTROL and THRESHOLD, and marks the data bytes of counter and STATUS
-reads for the bench to judge. It also keeps the last 256 rising edges of each
-clock, from which it gives the window of a configuration transfer (see Checks).
+A second class, ``itp_ring_model``, steps on ``ring_clk`` one symbol at a time.
+It forwards every symbol one ring cycle later and tracks frames by the class of
+each symbol. A header starts a frame, and a frame that ends at a gap or a
+header before its seventh body symbol is cut, so no register changes because
+of it. Body symbols with no frame in progress pass and are ignored. The model
+serves frames with a hop count of 0, keeps CONTROL and THRESHOLD, and marks the
+data symbols of counter and STATUS reads for the bench to judge. It counts the
+frames served, the frames cut by a gap or header, those cut by its own reset
+and the stray body symbols, so that the directed cases can check that their
+stimulus did what was intended. It also keeps the last 256 rising edges of
+each clock, from which it gives the window of a configuration transfer (see
+Checks).
 
 The specification leaves two times open, and the bench closes them as follows:
 
@@ -65,8 +72,9 @@ it. A single mismatch fails the run.
      - Equal to the model in every cycle with ``pred_valid`` high.
        ``pred_target`` is 0 in every cycle with ``pred_hit`` low.
    * - ``ring_out``
-     - Equal to the ring model in every ring cycle, except the data bytes of
-       counter reads and STATUS bits 1 and 0, which are judged below.
+     - Equal to the ring model in every ring cycle, except the payloads of
+       the data symbols of counter reads and STATUS bits 1 and 0, which are
+       judged below.
    * - ``ce`` and ``we`` of every macro
      - Equal to the model at every ``clk`` edge, low at every edge with
        ``scan_en`` high. Not judged at the first edge of a core reset.
@@ -83,7 +91,7 @@ exactly ``NUM_TABLES`` weight macros and eight target-cache macros to enrol.
 
 A counter read must return a value that the model's counter held between 17
 ring cycles plus 12 ``clk`` cycles before the address symbol was taken and the
-ring edge that sent the first data byte. A read of 0 is also accepted when its
+ring edge that sent the first data symbol. A read of 0 is also accepted when its
 address symbol came within 10 ring cycles plus 6 ``clk`` cycles of
 ``ring_rst_n`` rising. While the core is in reset, the value held in the 17 ring
 cycles before ``rst_n`` fell is also accepted, since the shadows keep their
@@ -142,7 +150,16 @@ an allocation already removed, or an unused ID, or uses ``squash_next``. Ring
 traffic runs in the background: reads of every register and unknown address,
 writes to read-only and unknown addresses, writes of CONTROL and THRESHOLD with
 their current values (half of them with a STATUS read right behind), frames for
-other hops and frames already served.
+other hops and frames already served. Frames are separated by zero to three
+gap symbols, 30% of which are other than ``0x00``, and 15% of them are
+followed by one to three stray body symbols.
+
+The bench keeps sending its queue through a ring reset. The rest of a frame
+that the reset cut therefore arrives after the release with no frame in
+progress, and the model expects its body symbols to pass unchanged and be
+ignored. A directed frame can carry the reset with its symbols, so that the
+pin falls or rises in the low phase before the ring edge that samples a given
+symbol, which places a cut or the third ring edge after a release exactly.
 
 Weight saturation is reached in a directed phase of ``mispredict``. Branches
 with one base index and one set of path bits read the same row of every table
@@ -254,10 +271,9 @@ The design review numbers refer to the table of the design review.
      - 12
    * - ``core_reset``
      - After 600 cycles of traffic, a sweep of the register map with the core
-       idle: every one of the 256 ring addresses is written with random data
-       and read back, and the ten registers are read after each write. A ring
-       clock slower than 2 ns cuts the sweep to the registers and the
-       addresses one bit away from them. Then core reset in mid-traffic, once
+       idle: every one of the 64 ring addresses is written with random data
+       and read back, and the ten registers are read after each write. Then
+       core reset in mid-traffic, once
        for about 100 ring cycles and once for 3
        cycles. During the long one the ring is read, and THRESHOLD and CONTROL
        are written (training off), so the copy loaded before ``req_ready``
@@ -272,19 +288,43 @@ The design review numbers refer to the table of the design review.
    * - ``ring_reset``
      - Ring reset in the middle of a served frame with core traffic going on,
        then a frame whose header is taken at the third ring edge after the
-       pin rises. A second ring reset returns a changed configuration to its
-       reset values.
+       pin rises, behind two headers that the hop must drop. What was queued,
+       the rest of the cut frame among it, follows that frame. A second ring
+       reset returns a changed configuration to its reset values.
      - 10
    * - ``ring``
      - Back-to-back frames to every register, unknown addresses, read-only
-       writes, other hops and served frames. Then 48 transfer trains, each a
-       write of CONTROL or THRESHOLD with its current value, a gap of 0 to 5
-       idle symbols and three STATUS reads back to back, so that the reads of
-       six trains take their address symbols on every ring cycle after the
-       write. A random lead of 0 to 7 idle symbols moves each write against
-       the handshake rounds. Then counter reads during traffic, and each
-       CONTROL value and thresholds 0 and 255 checked on predictions.
-     - 5, 18
+       writes, other hops and served frames, with a stray body symbol and a
+       gap symbol other than ``0x00`` among them. Then 48 transfer trains,
+       each a write of CONTROL or THRESHOLD with its current value, a gap of
+       0 to 7 idle symbols and three STATUS reads back to back, so that the
+       reads of eight trains take their address symbols on every ring cycle
+       after the write. A random lead of 0 to 7 idle symbols moves each write
+       against the handshake rounds. Then counter reads during traffic, and
+       each CONTROL value and thresholds 0 and 255 checked on predictions.
+       The run then starts again from both resets for the cut frames, with
+       CONTROL 0x3 and THRESHOLD 0x20 and requests and resolves running.
+       A previous hop in reset is played at every place of a cut (after the
+       header, the address and each data symbol but the last): the header
+       ``0xC0`` of a write of 0 to CONTROL, of 0x40 to THRESHOLD, or of a
+       read for this hop, its first symbols, then ``0x00`` in place of the
+       rest. Each cut is followed by a STATUS read, which must show no
+       transfer pending, by reads of CONTROL and THRESHOLD, which must be
+       unchanged, and by a window longer than a transfer in which predictions
+       must hit at the port and updates must issue. At each place, frames for
+       other hops, frames already served and frames for this hop are also cut
+       by gap symbols and by the header of a frame that must be served, and
+       a write cut by a gap is followed by the rest of its body symbols. Then
+       this hop's reset, over two or three ring edges: once after the first
+       data symbol of a THRESHOLD write, and twice over the header and
+       address of a read served two hops ahead (header ``0xA2``, address
+       0x10). The data symbols taken after the release carry the bytes
+       C0 00 01 00 as body symbols (``0x40 0x40 0x41 0x40``), and the rest of
+       each frame is sent on after the release. A read, and with the core idle
+       a THRESHOLD write, has its header taken at the third ring edge after a
+       release. Last, with the core idle, a write cut at each place is
+       followed by a THRESHOLD write that must be served.
+     - 5, 18, 41
    * - ``random``
      - Seeds 1 to 3. Phases of random traffic, configuration changes, core and
        ring resets, full tables and squash storms, about 4,500 cycles.
@@ -294,8 +334,9 @@ Results
 -------
 
 Every run was built with Verilator 5.046 from the file lists of ``design.json``.
-On the current RTL (14 tables) all twelve runs pass, in about 3.5 s of wall
-time for the whole set.
+On the current RTL (14 tables) all twelve runs pass, in about 5.3 s of wall
+time for the whole set, four runs at a time while two layouts ran on the
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -304,38 +345,38 @@ time for the whole set.
      - Core cycles
      - Time (s)
    * - ``workload`` (rate 100%, latency 5)
-     - 4,100
-     - 0.21
+     - 4,337
+     - 0.51
    * - ``backpressure``
-     - 2,000
-     - 0.06
+     - 2,143
+     - 0.13
    * - ``mispredict``
-     - 20,400
-     - 0.71
+     - 22,645
+     - 0.99
    * - ``squash_offsets``
-     - 3,200
-     - 0.11
+     - 3,537
+     - 0.18
    * - ``squash_depth``
-     - 3,100
-     - 0.08
+     - 3,282
+     - 0.18
    * - ``repeat_resolve``
-     - 3,400
-     - 0.12
-   * - ``core_reset`` (sweep of 256 addresses, six locked phases)
-     - 25,200
-     - 0.86
+     - 3,588
+     - 0.27
+   * - ``core_reset`` (sweep of 64 addresses, six locked phases)
+     - 17,266
+     - 1.39
    * - ``ring_reset``
-     - 10,200
-     - 0.28
-   * - ``ring`` (48 transfer trains)
-     - 21,300
-     - 0.96
+     - 11,226
+     - 0.64
+   * - ``ring`` (48 transfer trains, then the cut frames)
+     - 54,137
+     - 2.74
    * - ``random`` seeds 1 to 3
-     - 4,600 to 7,200
-     - 0.11 to 0.26
+     - 4,795 to 7,170
+     - 0.44 to 0.56
 
-The register sweep judges 2,052 reads of counters and STATUS besides the exact
-reads of CONTROL, THRESHOLD and the unknown addresses. In ``ring``, 26 STATUS
+The register sweep judges 513 reads of counters and STATUS besides the exact
+reads of CONTROL, THRESHOLD and the unknown addresses. In ``ring``, 33 STATUS
 reads fall inside the window in which bit 1 must be 1.
 
 Beyond the ring periods of the runs, we repeated the run types by hand at
@@ -353,12 +394,11 @@ the bench had been fixed:
   1.176 ns with the first ring edge at 0.77 ns, because the queue was always
   refilled before the core side looked (``core_reset``). The wait now holds the
   background traffic off.
-- A ring reset with traffic running left the rest of a cut frame in the queue.
-  A data byte with bit 7 set was then taken as a header, and one such frame
-  wrote 01 to CONTROL, which the bench takes as unchanged during background
-  traffic (``random`` seed 5 at 0.784 ns, first edge 0.1 ns). The rest of the
-  frame is now dropped at the release, and two idle symbols cover the ring
-  edges that the hop ignores.
+- A ring reset with traffic running cuts a frame, and the rest of it is still
+  in the queue at the release (``random`` seed 5 at 0.784 ns, first edge
+  0.1 ns). The bench sends it on, and the model expects the hop to ignore its
+  body symbols, which arrive with no frame in progress, so no register
+  changes.
 
 The runs were also applied to the bad-input patches of ``tests/cases``. Every
 RTL patch is caught except two. Both keep the core configuration copy, or the
@@ -674,6 +714,8 @@ Limits
   only where the rows it selects hold different weights, which is why the
   history runs train first and use low thresholds.
 - Counter values during traffic are checked against a window, not exactly.
+- The bench never sends a lost frame again, as the ring's sender would. A cut
+  is judged by the registers, STATUS and ``ring_out``, not by a retry.
 - The configuration is never changed while lookups or updates are in flight,
   and the bench does not check the exact cycle at which a new value takes
   effect.

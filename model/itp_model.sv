@@ -27,12 +27,36 @@ package itp_model_pkg;
     return lengths[table_index];
   endfunction
 
+  // ADDRESS FIELDS
+
+  // Every field is taken from the folded address, whose bits 45:21 and 1:0 are 0, so folding
+  // it again changes nothing.
+  function automatic bit [45:0] fold_pc(bit [45:0] pc);
+    bit [45:0] folded = {25'h0, pc[20:2], 2'b00};
+    for (int i = 0; i < 12; i++)
+      folded[9 + i] = pc[9 + i] ^ pc[21 + i] ^ pc[33 + i];
+    folded[9] = folded[9] ^ pc[45];
+    return folded;
+  endfunction
+
+  function automatic bit [6:0] address_set(bit [45:0] pc);
+    bit [45:0] folded = fold_pc(pc);
+    return folded[8:2];
+  endfunction
+
+  function automatic bit [11:0] address_tag(bit [45:0] pc);
+    bit [45:0] folded = fold_pc(pc);
+    return folded[20:9];
+  endfunction
+
   function automatic bit [3:0] path_bits(bit [45:0] pc);
-    return pc[5:2] ^ pc[9:6];
+    bit [45:0] folded = fold_pc(pc);
+    return folded[5:2] ^ folded[9:6];
   endfunction
 
   function automatic bit [7:0] base_index(bit [45:0] pc);
-    return pc[9:2] ^ pc[17:10];
+    bit [45:0] folded = fold_pc(pc);
+    return folded[9:2] ^ folded[17:10];
   endfunction
 
   function automatic byte saturate_up(byte weight);
@@ -628,8 +652,8 @@ package itp_model_pkg;
         r.alloc = tail;
         r.accept_edge = edge_num;
         r.pc = req_pc_in;
-        r.set = req_pc_in[8:2];
-        r.tag = req_pc_in[20:9];
+        r.set = address_set(req_pc_in);
+        r.tag = address_tag(req_pc_in);
         compute_index(r);
         path_of[tail % ALLOC_RING] = path_bits(req_pc_in);
         if (slot[tail % RECORDS] != null)
@@ -696,12 +720,27 @@ package itp_model_pkg;
 
   // RING DOMAIN
 
+  localparam bit [5:0] RING_CONTROL   = 6'h00;
+  localparam bit [5:0] RING_THRESHOLD = 6'h01;
+  localparam bit [5:0] RING_STATUS    = 6'h02;
+  localparam bit [5:0] RING_COUNTERS  = 6'h10;
+  localparam int RING_DATA_SYMBOLS = 6;
+
+  // Payload of data symbol index of a frame, least significant bits first.
+  function automatic bit [5:0] ring_payload(bit [31:0] value, int index);
+    return (index < RING_DATA_SYMBOLS - 1) ? value[6 * index +: 6] : {4'h0, value[31:30]};
+  endfunction
+
+  function automatic bit ring_counter_address(bit [5:0] address);
+    return address >= RING_COUNTERS && address < RING_COUNTERS + 7;
+  endfunction
+
   class itp_ring_read;
-    bit [7:0] address;
+    bit [5:0] address;
     realtime address_time;
     realtime data_time;
     bit [31:0] value;
-    int bytes_seen;
+    int symbols_seen;
   endclass
 
   class itp_ring_model;
@@ -709,15 +748,24 @@ package itp_model_pkg;
     bit [1:0] control;
     bit [7:0] threshold;
 
+    // frame in progress
     bit in_frame;
-    int position;
+    int body_count;           // body symbols taken, the address first
     bit serve;
     bit write;
-    bit [7:0] address;
+    bit [5:0] address;
     bit [31:0] holding;
     bit [31:0] write_data;
     bit [31:0] care;
     itp_ring_read pending_read;
+
+    // frame counts since time 0
+    int frames_cut;           // ended early by a gap or a header
+    int frames_reset;         // in progress when this hop's reset took effect
+    int served_cut;           // of those two, frames that this hop served
+    int served_reads;
+    int served_writes;
+    int stray_symbols;        // body symbols with no frame in progress
 
     // output for the cycle after the last ring edge
     bit fresh;
@@ -726,7 +774,7 @@ package itp_model_pkg;
     bit [7:0] out;
     bit [7:0] out_care;
     itp_ring_read out_read;
-    int out_byte;
+    int out_index;
 
     // rising edges of both clocks, for the transfer window
     realtime ring_edges[$];
@@ -734,6 +782,12 @@ package itp_model_pkg;
 
     function new();
       reset_count = 0;
+      frames_cut = 0;
+      frames_reset = 0;
+      served_cut = 0;
+      served_reads = 0;
+      served_writes = 0;
+      stray_symbols = 0;
       clear_state();
     endfunction
 
@@ -784,7 +838,7 @@ package itp_model_pkg;
       control = 2'b11;
       threshold = 8'h20;
       in_frame = 0;
-      position = 0;
+      body_count = 0;
       serve = 0;
       write = 0;
       pending_read = null;
@@ -797,6 +851,77 @@ package itp_model_pkg;
       return reset_count == 2;
     endfunction
 
+    // FRAME TRACKING
+
+    function void end_frame_early();
+      if (!in_frame)
+        return;
+      frames_cut++;
+      served_cut += serve;
+      in_frame = 0;
+      pending_read = null;
+    endfunction
+
+    function void take_header(bit [7:0] symbol);
+      end_frame_early();
+      in_frame = 1;
+      body_count = 0;
+      write = symbol[6];
+      serve = !symbol[5] && symbol[4:0] == 0;
+      if (serve)
+        out[5] = 1;
+      else if (!symbol[5])
+        out[4:0] = symbol[4:0] - 5'd1;
+    endfunction
+
+    function void take_address(realtime edge_time, bit [5:0] payload);
+      address = payload;
+      if (!serve || write)
+        return;
+      care = 32'hffffffff;
+      holding = 0;
+      if (address == RING_CONTROL)
+        holding = {30'h0, control};
+      else if (address == RING_THRESHOLD)
+        holding = {24'h0, threshold};
+      else if (address == RING_STATUS)
+        care = 32'hfffffffc;
+      else if (ring_counter_address(address))
+        care = 0;
+      pending_read = new();
+      pending_read.address = address;
+      pending_read.address_time = edge_time;
+      pending_read.symbols_seen = 0;
+    endfunction
+
+    // Only the payload of a served read's data symbol is replaced. Bits 5:2 of the last one
+    // must be 0, whatever the register.
+    function void take_data(realtime edge_time, int index, bit [5:0] payload);
+      if (serve && !write) begin
+        out[5:0] = ring_payload(holding, index);
+        out_care = {2'b11, ring_payload(care, index)};
+        if (index == RING_DATA_SYMBOLS - 1)
+          out_care[5:2] = 4'hf;
+        if (index == 0)
+          pending_read.data_time = edge_time;
+        out_read = pending_read;
+        out_index = index;
+      end
+      if (serve && write) begin
+        if (index < RING_DATA_SYMBOLS - 1)
+          write_data[6 * index +: 6] = payload;
+        else
+          write_data[31:30] = payload[1:0];
+        if (index == RING_DATA_SYMBOLS - 1 && (address == RING_CONTROL || address == RING_THRESHOLD)) begin
+          config_write_time = edge_time;
+          if (address == RING_CONTROL)
+            control = write_data[1:0];
+          else
+            threshold = write_data[7:0];
+        end
+      end
+    endfunction
+
     function void step(realtime edge_time, bit rst_low, bit [7:0] symbol);
       out_care = 8'hff;
       out_read = null;
@@ -804,6 +929,10 @@ package itp_model_pkg;
       if (ring_edges.size() > EDGE_LOG)
         void'(ring_edges.pop_front());
       if (rst_low) begin
+        if (in_frame) begin
+          frames_reset++;
+          served_cut += serve;
+        end
         reset_count = 0;
         clear_state();
         return;
@@ -818,77 +947,33 @@ package itp_model_pkg;
         first_symbol = symbol;
       fresh = 0;
 
+      out = symbol;
+      if (symbol[7]) begin
+        take_header(symbol);
+        return;
+      end
+      if (!symbol[6]) begin
+        end_frame_early();
+        return;
+      end
       if (!in_frame) begin
-        out = symbol;
-        if (symbol[7]) begin
-          in_frame = 1;
-          position = 1;
-          write = symbol[6];
-          serve = 0;
-          if (!symbol[5]) begin
-            if (symbol[4:0] == 0) begin
-              serve = 1;
-              out[5] = 1;
-            end else begin
-              out[4:0] = symbol[4:0] - 5'd1;
-            end
-          end
-        end
+        stray_symbols++;
         return;
       end
 
-      out = symbol;
-      if (position == 1) begin
-        address = symbol;
-        pending_read = null;
-        if (serve && !write) begin
-          care = 32'hffffffff;
-          case (address)
-            8'h00: holding = {30'h0, control};
-            8'h01: holding = {24'h0, threshold};
-            8'h02: begin
-              holding = 0;
-              care = 32'hfffffffc;
-            end
-            8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16: begin
-              holding = 0;
-              care = 0;
-            end
-            default: holding = 0;
-          endcase
-          if (address == 8'h02 || (address >= 8'h10 && address <= 8'h16)) begin
-            pending_read = new();
-            pending_read.address = address;
-            pending_read.address_time = edge_time;
-            pending_read.bytes_seen = 0;
-          end
-        end
-      end else begin
-        int byte_index = position - 2;
-        if (serve && !write) begin
-          out = holding[8 * byte_index +: 8];
-          out_care = care[8 * byte_index +: 8];
-          if (pending_read != null) begin
-            if (byte_index == 0)
-              pending_read.data_time = edge_time;
-            out_read = pending_read;
-            out_byte = byte_index;
-          end
-        end
-        if (serve && write) begin
-          write_data[8 * byte_index +: 8] = symbol;
-          if (byte_index == 3 && address <= 8'h01) begin
-            config_write_time = edge_time;
-            if (address == 8'h00)
-              control = write_data[1:0];
-            else
-              threshold = write_data[7:0];
-          end
-        end
-      end
-      position++;
-      if (position == 6)
+      if (body_count == 0)
+        take_address(edge_time, symbol[5:0]);
+      else
+        take_data(edge_time, body_count - 1, symbol[5:0]);
+      body_count++;
+      if (body_count == RING_DATA_SYMBOLS + 1) begin
         in_frame = 0;
+        pending_read = null;
+        if (serve && write)
+          served_writes++;
+        else if (serve)
+          served_reads++;
+      end
     endfunction
   endclass
 

@@ -10,7 +10,7 @@ module itp
   // REQUEST AND PREDICTION (SOUTH)
   input  logic                    req_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Address bits outside the set, tag and index fields are not used.
+  // Bits 1:0 of the address are not used.
   input  logic [PC_WIDTH-1:0]     req_pc,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                    req_ready,
@@ -173,14 +173,13 @@ module itp
   assign scan_out = '0;
 
   // REQUEST PORT
-  // Only the set, tag and index bits of the address are registered.
   assign ready_allowed = ~sweep_active & config_loaded & restored & ~ready_block;
 
   itp_request_stage u_request_stage (
     .clk            (clk),
     .reset_n        (reset_n),
     .req_valid      (req_valid),
-    .req_pc         (req_pc[PC_HIGH:PC_LOW]),
+    .req_pc         (req_pc[PC_WIDTH-1:PC_LOW]),
     .ready_allowed  (ready_allowed),
     .live_count     (live_count_next),
     .squash_pending (squash_pending),

@@ -14,10 +14,10 @@ module itp_ring (
   input  logic [223:0] cnt_data
 );
 
-  localparam logic [7:0] ADDRESS_CONTROL   = 8'h00;
-  localparam logic [7:0] ADDRESS_THRESHOLD = 8'h01;
-  localparam logic [7:0] ADDRESS_STATUS    = 8'h02;
-  localparam logic [7:0] ADDRESS_COUNTERS  = 8'h10;
+  localparam logic [5:0] ADDRESS_CONTROL   = 6'h00;
+  localparam logic [5:0] ADDRESS_THRESHOLD = 6'h01;
+  localparam logic [5:0] ADDRESS_STATUS    = 6'h02;
+  localparam logic [5:0] ADDRESS_COUNTERS  = 6'h10;
   localparam int         NUM_COUNTERS      = 7;
 
   localparam logic       RESET_PREDICT_ENABLE = 1'b1;
@@ -30,18 +30,34 @@ module itp_ring (
   localparam logic [2:0] DATA1   = 3'd3;
   localparam logic [2:0] DATA2   = 3'd4;
   localparam logic [2:0] DATA3   = 3'd5;
+  localparam logic [2:0] DATA4   = 3'd6;
+  localparam logic [2:0] DATA5   = 3'd7;
+
+  // SYMBOL CLASSES
+  logic       header_seen;
+  logic       body_seen;
+  logic [5:0] payload;
+
+  assign header_seen = ring_in[7];
+  assign body_seen   = ~ring_in[7] & ring_in[6];
+  assign payload     = ring_in[5:0];
 
   // FRAME TRACKING
-  logic [2:0] next_symbol;     // kind of the symbol now on ring_in
+  // A header starts a frame wherever it falls. Any symbol other than a body
+  // symbol inside a frame means that a ring reset cut it, so the frame is
+  // dropped and nothing it carried is written.
+  logic [2:0] next_symbol;     // position of the symbol now on ring_in
+  logic       in_frame;
+  logic       body_in_frame;
   logic       serving;         // this hop serves the frame in progress
   logic       writing;         // the frame in progress is a write
   logic       address_control;
   logic       address_threshold;
-  logic       header_seen;
   logic       header_done;
   logic       header_for_us;
 
-  assign header_seen   = (next_symbol == HEADER) & ring_in[7];
+  assign in_frame      = (next_symbol != HEADER);
+  assign body_in_frame = body_seen & in_frame;
   assign header_done   = ring_in[5];
   assign header_for_us = header_seen & ~header_done & (ring_in[4:0] == 5'd0);
 
@@ -51,14 +67,13 @@ module itp_ring (
       serving     <= 1'b0;
       writing     <= 1'b0;
     end else begin
-      case (next_symbol)
-        HEADER:  next_symbol <= header_seen ? ADDRESS : HEADER;
-        ADDRESS: next_symbol <= DATA0;
-        DATA0:   next_symbol <= DATA1;
-        DATA1:   next_symbol <= DATA2;
-        DATA2:   next_symbol <= DATA3;
-        default: next_symbol <= HEADER;
-      endcase
+      if (header_seen) begin
+        next_symbol <= ADDRESS;
+      end else if (body_in_frame) begin
+        next_symbol <= next_symbol + 3'd1;
+      end else begin
+        next_symbol <= HEADER;
+      end
       if (header_seen) begin
         serving <= header_for_us;
         writing <= ring_in[6];
@@ -68,8 +83,8 @@ module itp_ring (
 
   always_ff @(posedge ring_clk) begin
     if (next_symbol == ADDRESS) begin
-      address_control   <= (ring_in == ADDRESS_CONTROL);
-      address_threshold <= (ring_in == ADDRESS_THRESHOLD);
+      address_control   <= (payload == ADDRESS_CONTROL);
+      address_threshold <= (payload == ADDRESS_THRESHOLD);
     end
   end
 
@@ -83,7 +98,7 @@ module itp_ring (
   logic       threshold_write;
   logic       config_clk;
 
-  assign write_edge      = serving & writing & (next_symbol == DATA3);
+  assign write_edge      = serving & writing & body_in_frame & (next_symbol == DATA5);
   assign control_write   = write_edge & address_control;
   assign threshold_write = write_edge & address_threshold;
 
@@ -234,13 +249,13 @@ module itp_ring (
 
   always_comb begin
     read_value = '0;
-    case (ring_in)
+    case (payload)
       ADDRESS_CONTROL:   read_value[1:0] = {train_enable, predict_enable};
       ADDRESS_THRESHOLD: read_value[7:0] = threshold;
       ADDRESS_STATUS:    read_value[1:0] = {config_pending, ~core_running};
       default: begin
         for (int i = 0; i < NUM_COUNTERS; i++) begin
-          if (ring_in == ADDRESS_COUNTERS + 8'(i)) begin
+          if (payload == ADDRESS_COUNTERS + 6'(i)) begin
             read_value = shadows[32*i +: 32];
           end
         end
@@ -249,13 +264,16 @@ module itp_ring (
   end
 
   // HOLDING REGISTER
-  // A served read takes all four bytes from the copy made at its address
-  // symbol. A served write keeps its first data byte here instead.
+  // A served read takes all six data symbols from the copy made at its
+  // address symbol. A served write gathers its data bits 7:0 here from the
+  // first two data symbols instead.
   logic        holding_load;
   logic        holding_clk;
   logic [31:0] holding;
 
-  assign holding_load = serving & ((~writing & (next_symbol == ADDRESS)) | (writing & (next_symbol == DATA0)));
+  assign holding_load = serving & body_in_frame &
+                        ((~writing & (next_symbol == ADDRESS)) |
+                         (writing & ((next_symbol == DATA0) | (next_symbol == DATA1))));
   assign write_byte   = holding[7:0];
 
   itp_clock_gate u_holding_gate (
@@ -270,12 +288,16 @@ module itp_ring (
       holding <= '0;
     end else if (next_symbol == ADDRESS) begin
       holding <= read_value;
+    end else if (next_symbol == DATA0) begin
+      holding <= {26'd0, payload};
     end else begin
-      holding <= {24'd0, ring_in};
+      holding <= {24'd0, payload[1:0], holding[5:0]};
     end
   end
 
   // HOP OUTPUT
+  // A served read replaces only body symbols, so a cut stays visible to the
+  // hops behind this one.
   logic [7:0] symbol_out;
 
   always_comb begin
@@ -285,12 +307,14 @@ module itp_ring (
     end else if (header_seen & ~header_done) begin
       symbol_out[4:0] = ring_in[4:0] - 5'd1;
     end
-    if (serving & ~writing) begin
+    if (serving & ~writing & body_in_frame) begin
       case (next_symbol)
-        DATA0:   symbol_out = holding[7:0];
-        DATA1:   symbol_out = holding[15:8];
-        DATA2:   symbol_out = holding[23:16];
-        DATA3:   symbol_out = holding[31:24];
+        DATA0:   symbol_out[5:0] = holding[5:0];
+        DATA1:   symbol_out[5:0] = holding[11:6];
+        DATA2:   symbol_out[5:0] = holding[17:12];
+        DATA3:   symbol_out[5:0] = holding[23:18];
+        DATA4:   symbol_out[5:0] = holding[29:24];
+        DATA5:   symbol_out[5:0] = {4'd0, holding[31:30]};
         default: ;
       endcase
     end

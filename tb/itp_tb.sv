@@ -145,6 +145,8 @@ package itp_bench_pkg;
           trace_to = trace_from + 40;
       if (!$value$plusargs("model_verbose=%d", model.verbose) && $test$plusargs("model_verbose"))
         model.verbose = 1;
+      if (!$value$plusargs("error_limit=%d", error_limit) || error_limit < 1)
+        error_limit = 12;
       random_state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
       void'(random32());
     endfunction
@@ -178,12 +180,13 @@ package itp_bench_pkg;
 
     int cycle = 0;
     int error_count = 0;
+    int error_limit = 12;
 
     function void fail(string message);
       error_count++;
-      if (error_count <= 12)
+      if (error_count <= error_limit)
         $display("ERROR at %0t, cycle %0d: %s", $realtime, cycle, message);
-      if (error_count == 12) begin
+      if (error_count == error_limit) begin
         $display("BENCH FAIL after %0d errors", error_count);
         $finish;
       end
@@ -251,14 +254,19 @@ package itp_bench_pkg;
       int b = branch_count;
       branch_count++;
       branch_pc[b] = {random32(), random32()};
-      branch_pc[b][20:9] = tag[11:0];
-      branch_pc[b][8:2] = set[6:0];
       branch_pc[b][1:0] = 0;
+      place_fields(b, set[6:0], tag[11:0]);
       branch_kind[b] = kind;
       branch_targets[b] = targets;
       for (int i = 0; i < 8; i++)
         branch_target[b][i] = {random32(), random32()} & ~46'h3;
       return b;
+    endfunction
+
+    // The set and tag are placed in the folded address, and the random bits 45:21 stay.
+    function void place_fields(int branch, bit [6:0] set, bit [11:0] tag);
+      branch_pc[branch][20:2] = {12'h0, set};
+      branch_pc[branch][20:9] = tag ^ address_tag(branch_pc[branch]);
     endfunction
 
     // per-allocation bookkeeping, indexed by allocation number
@@ -471,6 +479,7 @@ package itp_bench_pkg;
     bit macros_counted = 0;
     bit scan_at_edge = 0;
     int core_blind = 0;
+    int port_hits = 0;
 
     // Every macro shares one enable and one write enable. Scan shift forces both low.
     function void macro_checks();
@@ -539,6 +548,8 @@ package itp_bench_pkg;
       end
       if (vif.pred_hit === 1'b0 && vif.pred_target !== 46'h0)
         fail($sformatf("pred_target %h with pred_hit low", vif.pred_target));
+      if (vif.pred_valid === 1'b1 && vif.pred_hit === 1'b1)
+        port_hits++;
     endfunction
 
     function void after_edge(realtime edge_time);
@@ -681,6 +692,10 @@ package itp_bench_pkg;
 
     // RING DRIVER AND CHECKER
 
+    // A queue entry is a symbol, with RING_FALL or RING_RISE set when the reset pin is to fall
+    // or rise in the low phase before the edge that samples it.
+    localparam int RING_FALL = 'h100;
+    localparam int RING_RISE = 'h200;
     int ring_queue[$];
     bit [7:0] ring_in_next = 8'h00;
     bit drv_ring_rst_n = 0;
@@ -694,28 +709,58 @@ package itp_bench_pkg;
     realtime status_clear_time = -1.0;    // address symbol of the last STATUS read with bit 1 clear
     realtime status_clear_write;          // the configuration write before it
     realtime ring_release_time = 0.0;
-    bit [31:0] last_read_value[256];
-    bit last_read_seen[256];
+    bit [31:0] last_read_value[64];
+    bit last_read_seen[64];
 
-    function void ring_frame(bit write, bit done, int hop, bit [7:0] address, bit [31:0] data);
-      ring_queue.push_back({1'b1, write, done, hop[4:0]});
-      ring_queue.push_back(address);
-      for (int i = 0; i < 4; i++)
-        ring_queue.push_back(data[8 * i +: 8]);
+    // Symbols first to last - 1 of a frame: the header, the address and the data symbols, least
+    // significant first.
+    function void ring_frame_symbols(bit write, bit done, int hop, bit [5:0] address, bit [31:0] data,
+                                     int first, int last);
+      bit [7:0] symbols[8];
+      symbols[0] = {1'b1, write, done, hop[4:0]};
+      symbols[1] = {2'b01, address};
+      for (int i = 0; i < RING_DATA_SYMBOLS; i++)
+        symbols[2 + i] = {2'b01, ring_payload(data, i)};
+      for (int i = first; i < last; i++)
+        ring_queue.push_back(symbols[i]);
     endfunction
 
-    function void ring_read(bit [7:0] address);
+    function void ring_frame_part(bit write, bit done, int hop, bit [5:0] address, bit [31:0] data,
+                                  int count);
+      ring_frame_symbols(write, done, hop, address, data, 0, count);
+    endfunction
+
+    function void ring_frame(bit write, bit done, int hop, bit [5:0] address, bit [31:0] data);
+      ring_frame_symbols(write, done, hop, address, data, 0, 8);
+    endfunction
+
+    function void ring_read(bit [5:0] address);
       ring_frame(0, 0, 0, address, random32());
     endfunction
 
-    function void ring_write(bit [7:0] address, bit [31:0] data);
+    function void ring_write(bit [5:0] address, bit [31:0] data);
       ring_frame(1, 0, 0, address, data);
+    endfunction
+
+    function bit [7:0] gap_symbol();
+      return chance(30) ? 8'(random_range(1, 63)) : 8'h00;
+    endfunction
+
+    function bit [7:0] stray_symbol();
+      return 8'h40 | 8'(random_range(0, 63));
     endfunction
 
     function void ring_gap();
       int length = random_range(0, 3);
       for (int i = 0; i < length; i++)
-        ring_queue.push_back(chance(30) ? random_range(1, 127) : 0);
+        ring_queue.push_back(gap_symbol());
+    endfunction
+
+    // Stray body symbols go only behind a whole frame, where no frame is in progress.
+    function void ring_strays();
+      if (chance(15))
+        repeat (random_range(1, 3))
+          ring_queue.push_back(stray_symbol());
     endfunction
 
     // Background ring traffic never changes the configuration, because the core copy may only
@@ -725,24 +770,25 @@ package itp_bench_pkg;
       bit [31:0] data = random32();
       ring_gap();
       if (kind < 35)
-        ring_read(8'h10 + random_range(0, COUNTERS - 1));
+        ring_read(RING_COUNTERS + random_range(0, COUNTERS - 1));
       else if (kind < 45)
         ring_read(random_range(0, 2));
       else if (kind < 50)
-        ring_read(chance(50) ? 8'h03 + random_range(0, 12) : 8'h17 + random_range(0, 232));
+        ring_read(chance(50) ? random_range(6'h03, 6'h0f) : random_range(6'h17, 6'h3f));
       else if (kind < 60)
-        ring_write(chance(50) ? 8'h02 : 8'h10 + random_range(0, 8), data);
+        ring_write(chance(50) ? RING_STATUS : RING_COUNTERS + random_range(0, 8), data);
       else if (kind < 70) begin
         if (chance(50))
-          ring_write(8'h00, {data[31:2], ring_model.control});
+          ring_write(RING_CONTROL, {data[31:2], ring_model.control});
         else
-          ring_write(8'h01, {data[31:8], ring_model.threshold});
+          ring_write(RING_THRESHOLD, {data[31:8], ring_model.threshold});
         if (chance(50))
-          ring_read(8'h02);
+          ring_read(RING_STATUS);
       end else if (kind < 85)
         ring_frame(chance(50), 0, random_range(1, 31), random_range(0, 2), data);
       else
         ring_frame(chance(50), 1, random_range(0, 31), random_range(0, 2), data);
+      ring_strays();
     endfunction
 
     function void evaluate_read(itp_ring_read read);
@@ -750,8 +796,10 @@ package itp_bench_pkg;
       realtime high = read.data_time;
       last_read_value[read.address] = read.value;
       last_read_seen[read.address] = 1;
+      if (read.address != RING_STATUS && !ring_counter_address(read.address))
+        return;
       ring_reads_checked++;
-      if (read.address == 8'h02) begin
+      if (read.address == RING_STATUS) begin
         if (core_in_reset_throughout(low, high)) begin
           status_reset_reads++;
           if (read.value[0] !== 1'b1)
@@ -783,7 +831,7 @@ package itp_bench_pkg;
           end
         end
       end else begin
-        int index = read.address - 8'h10;
+        int index = read.address - RING_COUNTERS;
         realtime first_count = ring_release_time + FIRST_COUNT_RING_CYCLES * ring_period_ns +
                                FIRST_COUNT_CORE_CYCLES * period_ns;
         if (read.value == 0 && read.address_time <= first_count)
@@ -806,9 +854,13 @@ package itp_bench_pkg;
                        care, ring_cycle));
       if (ring_model.out_read != null) begin
         itp_ring_read read = ring_model.out_read;
-        read.value[8 * ring_model.out_byte +: 8] = vif.ring_out;
-        read.bytes_seen++;
-        if (read.bytes_seen == 4)
+        int index = ring_model.out_index;
+        if (index < RING_DATA_SYMBOLS - 1)
+          read.value[6 * index +: 6] = vif.ring_out[5:0];
+        else
+          read.value[31:30] = vif.ring_out[1:0];
+        read.symbols_seen++;
+        if (read.symbols_seen == RING_DATA_SYMBOLS)
           evaluate_read(read);
       end
     endfunction
@@ -826,7 +878,15 @@ package itp_bench_pkg;
         ring_checks();
         if (ring_queue.size() == 0 && ring_traffic)
           ring_background();
-        ring_in_next = (ring_queue.size() > 0) ? 8'(ring_queue.pop_front()) : 8'h00;
+        ring_in_next = 8'h00;
+        if (ring_queue.size() > 0) begin
+          int entry = ring_queue.pop_front();
+          if (entry & RING_FALL)
+            drv_ring_rst_n = 0;
+          if (entry & RING_RISE)
+            drv_ring_rst_n = 1;
+          ring_in_next = entry[7:0];
+        end
         // The core side may change drv_ring_rst_n in the time step in which ring_clk falls, so the
         // module drives the pin from the value latched here, never from drv_ring_rst_n itself.
         if (drv_ring_rst_n !== ring_rst_n_pin) begin
@@ -858,9 +918,9 @@ package itp_bench_pkg;
       pause_and_drain();
       ring_traffic = 0;
       wait_ring_empty();
-      ring_write(8'h00, {random32() & 32'hfffffffc, control});
-      ring_write(8'h01, {random32() & 32'hffffff00, threshold});
-      ring_read(8'h02);
+      ring_write(RING_CONTROL, {random32() & 32'hfffffffc, control});
+      ring_write(RING_THRESHOLD, {random32() & 32'hffffff00, threshold});
+      ring_read(RING_STATUS);
       wait_ring_empty();
       run_cycles(ns_in_core_cycles(crossing_ns()));
       model.set_config(ring_model.control, ring_model.threshold);
@@ -870,64 +930,53 @@ package itp_bench_pkg;
 
     // TRANSFER PENDING
 
-    // Each train is a write that keeps the configuration, a gap of 0 to 5 idle symbols and three
-    // STATUS reads back to back, so that over six trains a read's address symbol falls on every
+    // Each train is a write that keeps the configuration, a gap of 0 to 7 idle symbols and three
+    // STATUS reads back to back, so that over eight trains a read's address symbol falls on every
     // ring cycle after the write. A random lead moves the write against the handshake rounds.
     task transfer_trains(int count);
       for (int train = 0; train < count; train++) begin
         repeat (random_range(0, 7))
           ring_queue.push_back(8'h00);
         if (chance(50))
-          ring_write(8'h00, {random32() & 32'hfffffffc, ring_model.control});
+          ring_write(RING_CONTROL, {random32() & 32'hfffffffc, ring_model.control});
         else
-          ring_write(8'h01, {random32() & 32'hffffff00, ring_model.threshold});
-        repeat (train % 6)
+          ring_write(RING_THRESHOLD, {random32() & 32'hffffff00, ring_model.threshold});
+        repeat (train % 8)
           ring_queue.push_back(8'h00);
         repeat (3)
-          ring_read(8'h02);
+          ring_read(RING_STATUS);
         wait_ring_empty();
       end
     endtask
 
     // REGISTER MAP
 
-    // Every ring address is written with random data and read back, and every register is read
-    // after each write. The core is idle, so every counter must read its settled value. With a
-    // ring clock slower than 2 ns the sweep is cut to the registers and the addresses one bit
-    // away from them, to keep the run short.
+    // Every one of the 64 ring addresses is written with random data and read back, and every
+    // register is read after each write. The core is idle, so every counter must read its settled
+    // value.
     task register_sweep();
-      bit [7:0] registers[10] = '{8'h00, 8'h01, 8'h02, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16};
-      bit [255:0] swept = '0;
+      bit [5:0] registers[10] = '{6'h00, 6'h01, 6'h02, 6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16};
       bit [1:0] control = ring_model.control;
       bit [7:0] threshold = ring_model.threshold;
       bit background = ring_traffic;
       int reads_before = ring_reads_checked;
-      if (ring_period_ns < 2.0)
-        swept = '1;
-      else
-        foreach (registers[i]) begin
-          swept[registers[i]] = 1;
-          for (int b = 0; b < 8; b++)
-            swept[registers[i] ^ (8'h01 << b)] = 1;
-        end
       pause_and_drain();
       ring_traffic = 0;
       wait_ring_empty();
       run_cycles(ns_in_core_cycles(settle_ns()));
-      for (int address = 0; address < 256; address++)
-        if (swept[address]) begin
-          ring_write(address[7:0], random32());
-          ring_read(address[7:0]);
-          foreach (registers[i])
-            if (registers[i] != address[7:0])
-              ring_read(registers[i]);
-        end
-      ring_write(8'h00, {random32() & 32'hfffffffc, control});
-      ring_write(8'h01, {random32() & 32'hffffff00, threshold});
+      for (int address = 0; address < 64; address++) begin
+        ring_write(address[5:0], random32());
+        ring_read(address[5:0]);
+        foreach (registers[i])
+          if (registers[i] != address[5:0])
+            ring_read(registers[i]);
+      end
+      ring_write(RING_CONTROL, {random32() & 32'hfffffffc, control});
+      ring_write(RING_THRESHOLD, {random32() & 32'hffffff00, threshold});
       wait_ring_empty();
       run_cycles(ns_in_core_cycles(crossing_ns()));
       model.set_config(control, threshold);
-      $display("register sweep: %0d addresses written, %0d counter and STATUS reads judged", $countones(swept),
+      $display("register sweep: 64 addresses written, %0d counter and STATUS reads judged",
                ring_reads_checked - reads_before);
       ring_traffic = background;
       resume();
@@ -965,17 +1014,17 @@ package itp_bench_pkg;
       wait_ring_empty();
       run_cycles(ns_in_core_cycles(settle_ns()));
       for (int i = 0; i < COUNTERS; i++)
-        last_read_seen[8'h10 + i] = 0;
-      ring_read(8'h00);
-      ring_read(8'h01);
-      ring_read(8'h02);
+        last_read_seen[RING_COUNTERS + i] = 0;
+      ring_read(RING_CONTROL);
+      ring_read(RING_THRESHOLD);
+      ring_read(RING_STATUS);
       for (int i = 0; i < COUNTERS; i++)
-        ring_read(8'h10 + i);
+        ring_read(RING_COUNTERS + i);
       wait_ring_empty();
       for (int i = 0; i < COUNTERS; i++)
-        if (!last_read_seen[8'h10 + i] || last_read_value[8'h10 + i] != model_counter(i))
-          fail($sformatf("counter 0x%02h reads %0d at rest, model %0d", 8'h10 + i,
-                         last_read_value[8'h10 + i], model_counter(i)));
+        if (!last_read_seen[RING_COUNTERS + i] || last_read_value[RING_COUNTERS + i] != model_counter(i))
+          fail($sformatf("counter 0x%02h reads %0d at rest, model %0d", RING_COUNTERS + i,
+                         last_read_value[RING_COUNTERS + i], model_counter(i)));
       if (model.ambiguous_squashes != 0)
         fail($sformatf("%0d squashes depended on an open point of the interface",
                        model.ambiguous_squashes));
@@ -987,6 +1036,9 @@ package itp_bench_pkg;
       $display("ring: %0d counter and STATUS reads, STATUS in reset %0d, running %0d, pending %0d, settled %0d",
                ring_reads_checked, status_reset_reads, status_running_reads, status_pending_reads,
                status_quiet_reads);
+      $display("ring frames: %0d reads and %0d writes served, %0d cut, %0d cut by the ring reset, %0d stray body symbols",
+               ring_model.served_reads, ring_model.served_writes, ring_model.frames_cut, ring_model.frames_reset,
+               ring_model.stray_symbols);
       $display("FIGURE cycles %0d", cycle);
       $display("FIGURE latency_cycles %0d", max_latency);
       if (max_latency != 5)
@@ -1170,7 +1222,7 @@ package itp_bench_pkg;
 
     function void expect_entry(int branch, int way);
       bit [6:0] set = branch_pc[branch][8:2];
-      if (!model.entry_valid[way][set] || model.entry_tag[way][set] != branch_pc[branch][20:9] ||
+      if (!model.entry_valid[way][set] || model.entry_tag[way][set] != address_tag(branch_pc[branch]) ||
           model.entry_target[way][set] != branch_target[branch][0])
         fail($sformatf("bench: set %0d way %0d does not hold the entry of branch %0d", set, way, branch));
     endfunction
@@ -1184,8 +1236,7 @@ package itp_bench_pkg;
       int b = make_branch(0, 0, 0, 1);
       bit [6:0] set = {group, group[3:1] ^ SHARED_PATH[2:0]};
       bit tag_low = group[0] ^ SHARED_PATH[3];
-      branch_pc[b][8:2] = set;
-      branch_pc[b][20:9] = {variant, SHARED_BASE ^ {tag_low, set}, tag_low};
+      place_fields(b, set, {variant, SHARED_BASE ^ {tag_low, set}, tag_low});
       if (path_bits(branch_pc[b]) != SHARED_PATH || base_index(branch_pc[b]) != SHARED_BASE)
         fail($sformatf("bench: branch %h leaves the shared rows", branch_pc[b]));
       return b;
@@ -1312,6 +1363,69 @@ package itp_bench_pkg;
       directed_request(first);
     endtask
 
+    // ADDRESS FOLD
+
+    task expect_prediction(int branch, bit [45:0] intended, string what);
+      int alloc;
+      int guard = 0;
+      bit hit;
+      bit [45:0] target;
+      offer_request(branch);
+      tick();
+      alloc = model.ev_accept_alloc;
+      paused++;
+      while (!(model.pred_valid && model.pred_alloc == alloc) && guard < 20) begin
+        run_cycles(1);
+        guard++;
+      end
+      hit = vif.pred_hit;
+      target = vif.pred_target;
+      if (vif.pred_valid !== 1'b1 || hit !== 1'b1 || target !== intended)
+        fail($sformatf("fold: %s predicted valid %b hit %b target %h, intended a hit on %h", what,
+                       vif.pred_valid, hit, target, intended));
+      paused--;
+      pause_and_drain();
+      resume();
+    endtask
+
+    // Each pair differs in one of bits 45:21 alone, so its tags differ and each branch keeps an
+    // entry of its own in the shared set. Bits 21 and 33 land on the same bit of the fold, so a
+    // pair that differs in both has one folded address, and the second branch looked up hits the
+    // entry that the first allocated.
+    task fold_cases();
+      int first;
+      int second;
+      for (int bit_number = 21; bit_number <= 45; bit_number++) begin
+        first = make_branch(64 + bit_number - 21, random32(), 0, 1);
+        second = twin_branch(first);
+        branch_pc[second][bit_number] = ~branch_pc[second][bit_number];
+        if (branch_target[second][0] == branch_target[first][0])
+          branch_target[second][0] ^= 46'h4;
+        directed_request(first);
+        directed_request(second);
+        expect_entry(first, 0);
+        expect_entry(second, 1);
+        expect_prediction(first, branch_target[first][0], $sformatf("bit %0d pair, first", bit_number));
+        expect_prediction(second, branch_target[second][0], $sformatf("bit %0d pair, second", bit_number));
+      end
+
+      first = make_branch(89, random32(), 0, 1);
+      second = twin_branch(first);
+      branch_pc[second][21] = ~branch_pc[second][21];
+      branch_pc[second][33] = ~branch_pc[second][33];
+      if (branch_target[second][0] == branch_target[first][0])
+        branch_target[second][0] ^= 46'h4;
+      if (fold_pc(branch_pc[first]) != fold_pc(branch_pc[second]))
+        fail("bench: the bits 21 and 33 pair has two folded addresses");
+      directed_request(first);
+      expect_entry(first, 0);
+      expect_prediction(second, branch_target[first][0], "bits 21 and 33 pair, second");
+      expect_entry(second, 1);
+      directed_request(first);
+      directed_request(second);
+      $display("fold: 25 single-bit pairs and one folded pair checked");
+    endtask
+
     // TESTS
 
     task test_workload();
@@ -1375,6 +1489,7 @@ package itp_bench_pkg;
       start_up();
       change_config(2'b11, 8'd8);
       ring_traffic = 1;
+      fold_cases();
       correct_way_cases();
       for (int i = 0; i < 12; i++)
         working_set.push_back(make_branch(5, 100 + i, 0, 1));
@@ -1663,18 +1778,18 @@ package itp_bench_pkg;
       // just before the release, so a stale configuration copy would show at once as updates.
       drv_rst_n = 0;
       run_cycles(ring_cycles_in_core_cycles(20));
-      ring_write(8'h01, 8'h0c);
+      ring_write(RING_THRESHOLD, 32'h0c);
       run_cycles(ring_cycles_in_core_cycles(25));
-      ring_read(8'h00);
-      ring_read(8'h01);
-      ring_read(8'h02);
+      ring_read(RING_CONTROL);
+      ring_read(RING_THRESHOLD);
+      ring_read(RING_STATUS);
       for (int i = 0; i < COUNTERS; i++)
-        ring_read(8'h10 + i);
+        ring_read(RING_COUNTERS + i);
       wait_ring_empty();
-      ring_write(8'h00, 32'h1);
+      ring_write(RING_CONTROL, 32'h1);
       wait_ring_empty();
       release_core();
-      ring_read(8'h02);
+      ring_read(RING_STATUS);
       run_cycles(300);
       change_config(2'b11, 8'h0c);
       run_cycles(300);
@@ -1699,30 +1814,29 @@ package itp_bench_pkg;
       locked_ring_phases();
     endtask
 
+    // With frame_at_release set, the header of a CONTROL read is taken at the third ring edge
+    // after the pin rises, behind two headers that the hop must drop. Whatever was queued, the
+    // rest of a frame cut by the reset among it, is sent on behind the reads.
     task ring_reset_pulse(int hold_ring_cycles, bit frame_at_release);
       drv_ring_rst_n = 0;
       run_cycles(ring_cycles_in_core_cycles(hold_ring_cycles));
       if (frame_at_release) begin
+        int rest[$] = ring_queue;
         ring_traffic = 0;
         ring_queue.delete();
         ring_queue.push_back(8'h80 | random_range(0, 63));
         ring_queue.push_back(8'hc0 | random_range(0, 63));
-        ring_read(8'h00);
-        ring_read(8'h10);
-        ring_read(8'h01);
-      end else begin
-        // Drop what is left of a frame cut by the reset, and send idle symbols for the two ring
-        // edges that the hop ignores, so that the next frame starts on a header. Left in place, a
-        // data byte with bit 7 set would be taken as a header and could write CONTROL.
-        ring_queue.delete();
-        ring_queue.push_back(8'h00);
-        ring_queue.push_back(8'h00);
+        ring_read(RING_CONTROL);
+        ring_read(RING_COUNTERS);
+        ring_read(RING_THRESHOLD);
+        ring_queue = {ring_queue, rest};
       end
       drv_ring_rst_n = 1;
     endtask
 
     task test_ring_reset();
       int guard = 0;
+      int cut_before;
       start_up();
       build_program(12, 10, 2);
       ring_traffic = 1;
@@ -1731,12 +1845,15 @@ package itp_bench_pkg;
       run_cycles(400);
 
       // fall in the middle of a served frame, with core traffic going on
-      while (!(ring_model.in_frame && ring_model.position == 3) && guard < 1000) begin
+      while (!(ring_model.in_frame && ring_model.serve && ring_model.body_count == 2) && guard < 1000) begin
         run_cycles(1);
         guard++;
       end
+      cut_before = ring_model.frames_reset;
       ring_reset_pulse(12, 1);
       wait_ring_empty();
+      if (ring_model.frames_reset != cut_before + 1)
+        fail("bench: the ring reset found no frame in progress");
       if (ring_model.first_symbol != 8'h80)
         fail($sformatf("bench: the first symbol taken after the ring reset was %02h, not the header",
                        ring_model.first_symbol));
@@ -1752,8 +1869,8 @@ package itp_bench_pkg;
       ring_reset_pulse(5, 0);
       run_cycles(ns_in_core_cycles(settle_ns() + 3 * ring_period_ns));
       model.set_config(2'b11, 8'h20);
-      ring_read(8'h00);
-      ring_read(8'h01);
+      ring_read(RING_CONTROL);
+      ring_read(RING_THRESHOLD);
       wait_ring_empty();
       resume();
       ring_traffic = 1;
@@ -1761,40 +1878,40 @@ package itp_bench_pkg;
     endtask
 
     task test_ring();
-      bit [7:0] unknown_addresses[5] = '{8'h03, 8'h0f, 8'h17, 8'h80, 8'hff};
+      bit [5:0] unknown_addresses[5] = '{6'h03, 6'h0f, 6'h17, 6'h20, 6'h3f};
       start_up();
       build_program(12, 10, 2);
       flip_percent = 3;
       run_cycles(200);
 
       // back-to-back frames with the core running
-      ring_read(8'h00);
-      ring_read(8'h01);
-      ring_read(8'h02);
+      ring_read(RING_CONTROL);
+      ring_read(RING_THRESHOLD);
+      ring_read(RING_STATUS);
       for (int i = 0; i < COUNTERS; i++)
-        ring_read(8'h10 + i);
+        ring_read(RING_COUNTERS + i);
       foreach (unknown_addresses[i])
         ring_read(unknown_addresses[i]);
-      ring_write(8'h02, random32());
+      ring_write(RING_STATUS, random32());
       for (int i = 0; i < COUNTERS; i++)
-        ring_write(8'h10 + i, random32());
-      ring_write(8'h20, random32());
-      ring_write(8'hff, random32());
-      ring_write(8'h00, {random32() & 32'hfffffffc, 2'b11});
-      ring_write(8'h01, {random32() & 32'hffffff00, 8'h20});
-      ring_frame(1, 0, 1, 8'h00, 32'h0);
-      ring_frame(0, 0, 5, 8'h10, random32());
-      ring_frame(1, 0, 31, 8'h01, 32'h0);
-      ring_frame(0, 0, 2, 8'h02, random32());
+        ring_write(RING_COUNTERS + i, random32());
+      ring_write(6'h20, random32());
+      ring_write(6'h3f, random32());
+      ring_write(RING_CONTROL, {random32() & 32'hfffffffc, 2'b11});
+      ring_write(RING_THRESHOLD, {random32() & 32'hffffff00, 8'h20});
+      ring_frame(1, 0, 1, RING_CONTROL, 32'h0);
+      ring_frame(0, 0, 5, RING_COUNTERS, random32());
+      ring_frame(1, 0, 31, RING_THRESHOLD, 32'h0);
+      ring_frame(0, 0, 2, RING_STATUS, random32());
       ring_queue.push_back(8'h5a);
       ring_queue.push_back(8'h01);
-      ring_frame(1, 1, 0, 8'h00, 32'h0);
-      ring_frame(0, 1, 0, 8'h10, random32());
-      ring_frame(1, 1, 3, 8'h01, 32'h0);
-      ring_read(8'h00);
-      ring_read(8'h01);
+      ring_frame(1, 1, 0, RING_CONTROL, 32'h0);
+      ring_frame(0, 1, 0, RING_COUNTERS, random32());
+      ring_frame(1, 1, 3, RING_THRESHOLD, 32'h0);
+      ring_read(RING_CONTROL);
+      ring_read(RING_THRESHOLD);
       for (int i = 0; i < COUNTERS; i++)
-        ring_read(8'h10 + i);
+        ring_read(RING_COUNTERS + i);
       wait_ring_empty();
       transfer_trains(48);
       ring_traffic = 1;
@@ -1814,6 +1931,250 @@ package itp_bench_pkg;
       run_cycles(300);
       change_config(2'b11, 8'h20);
       run_cycles(200);
+    endtask
+
+    // RING CUTS
+
+    // Reads CONTROL and THRESHOLD back once the ring is empty.
+    task read_back(bit [1:0] control, bit [7:0] threshold, string what);
+      last_read_seen[RING_CONTROL] = 0;
+      last_read_seen[RING_THRESHOLD] = 0;
+      ring_read(RING_CONTROL);
+      ring_read(RING_THRESHOLD);
+      wait_ring_empty();
+      if (!last_read_seen[RING_CONTROL] || !last_read_seen[RING_THRESHOLD])
+        fail($sformatf("bench: CONTROL or THRESHOLD was not read back after %s", what));
+      else if (last_read_value[RING_CONTROL] != 32'(control) || last_read_value[RING_THRESHOLD] != 32'(threshold))
+        fail($sformatf("ring_cut: CONTROL %0h and THRESHOLD %02h after %s, intended %0h and %02h", last_read_value[RING_CONTROL],
+                       last_read_value[RING_THRESHOLD], what, control, threshold));
+    endtask
+
+    // The window is longer than a configuration transfer, so a register that a cut frame had
+    // written would reach the core copy within it.
+    task predictions_run(string what);
+      int hits_before = port_hits;
+      int updates_before = model.updates_issued;
+      int window = ns_in_core_cycles(crossing_ns()) + 150;
+      run_cycles(window);
+      if (port_hits == hits_before)
+        fail($sformatf("ring_cut: no prediction hit on the port in %0d cycles after %s", window, what));
+      if (model.updates_issued == updates_before)
+        fail($sformatf("bench: no update issued in %0d cycles after %s", window, what));
+    endtask
+
+    function void expect_cuts(int cut_before, int served_before, int cuts, int served, string what);
+      if (ring_model.frames_cut != cut_before + cuts || ring_model.served_cut != served_before + served)
+        fail($sformatf("bench: %s cut %0d frames, %0d of them served here, intended %0d and %0d", what,
+                       ring_model.frames_cut - cut_before, ring_model.served_cut - served_before, cuts, served));
+    endfunction
+
+    // The previous hop is reset after it has sent the first symbols of a frame for this hop, and
+    // sends 0x00 in place of the rest. No configuration write has been served for a transfer
+    // time, so the STATUS read right behind must show no transfer pending.
+    task previous_hop_cut(bit write, bit [5:0] address, bit [31:0] data, int bodies, string what);
+      int cut_before;
+      int served_before;
+      int quiet_before;
+      ring_traffic = 0;
+      wait_ring_empty();
+      run_cycles(ns_in_core_cycles(crossing_ns()));
+      cut_before = ring_model.frames_cut;
+      served_before = ring_model.served_cut;
+      quiet_before = status_quiet_reads;
+      ring_frame_part(write, 0, 0, address, data, 1 + bodies);
+      repeat (RING_DATA_SYMBOLS + 1 - bodies)
+        ring_queue.push_back(8'h00);
+      ring_read(RING_STATUS);
+      read_back(2'b11, 8'h20, what);
+      expect_cuts(cut_before, served_before, 1, 1, what);
+      if (status_quiet_reads != quiet_before + 1)
+        fail($sformatf("bench: the STATUS read behind %s was not judged as settled", what));
+      ring_traffic = 1;
+      predictions_run(what);
+    endtask
+
+    function string cut_place(int bodies);
+      if (bodies == 0)
+        return "the header";
+      if (bodies == 1)
+        return "the address";
+      return $sformatf("data symbol %0d", bodies - 2);
+    endfunction
+
+    // Frames for other hops, frames already served and frames for this hop, each cut by a gap
+    // symbol or by the header of the next frame, which must be served whole. The last write is
+    // cut by a gap with the rest of its body symbols behind it, which must be ignored.
+    task mixed_cuts(int bodies);
+      int cut_before;
+      int served_before;
+      int reads_before;
+      int writes_before;
+      int strays_before;
+      bit [31:0] data = {random32() & 32'hffffff00, 8'h40};
+      string what = $sformatf("the mixed cuts after %s", cut_place(bodies));
+      ring_traffic = 0;
+      wait_ring_empty();
+      cut_before = ring_model.frames_cut;
+      served_before = ring_model.served_cut;
+      reads_before = ring_model.served_reads;
+      writes_before = ring_model.served_writes;
+      strays_before = ring_model.stray_symbols;
+      ring_frame_part(chance(50), 0, random_range(1, 31), random_range(0, 63), random32(), 1 + bodies);
+      ring_queue.push_back(8'(random_range(1, 63)));
+      ring_frame_part(chance(50), 1, random_range(0, 31), random_range(0, 63), random32(), 1 + bodies);
+      ring_read(RING_CONTROL);
+      ring_frame_part(0, 0, 0, random_range(0, 2), random32(), 1 + bodies);
+      ring_write(RING_THRESHOLD, {random32() & 32'hffffff00, 8'h20});
+      ring_frame_part(1, 0, 0, RING_CONTROL, 32'h0, 1 + bodies);
+      ring_queue.push_back(gap_symbol());
+      ring_read(RING_COUNTERS + random_range(0, COUNTERS - 1));
+      ring_frame_part(1, 0, 0, RING_THRESHOLD, data, 1 + bodies);
+      ring_queue.push_back(gap_symbol());
+      ring_frame_symbols(1, 0, 0, RING_THRESHOLD, data, 1 + bodies, 8);
+      wait_ring_empty();
+      expect_cuts(cut_before, served_before, 5, 3, what);
+      if (ring_model.served_reads != reads_before + 2 || ring_model.served_writes != writes_before + 1 ||
+          ring_model.stray_symbols != strays_before + RING_DATA_SYMBOLS + 1 - bodies)
+        fail($sformatf("bench: %0d reads, %0d writes and %0d strays in %s, intended 2, 1 and %0d",
+                       ring_model.served_reads - reads_before, ring_model.served_writes - writes_before,
+                       ring_model.stray_symbols - strays_before, what, RING_DATA_SYMBOLS + 1 - bodies));
+      read_back(2'b11, 8'h20, what);
+      ring_traffic = 1;
+    endtask
+
+    // This hop's reset is held over low_edges ring edges from the edge that samples symbol
+    // fall_at of the frame. The two edges after the pin rises drop two more, and the symbols
+    // from there on are sent with the rest of the frame, then the strays.
+    task own_reset_cut(bit [7:0] frame[8], int fall_at, int low_edges, bit [7:0] strays[$], string what);
+      int cut_before;
+      int strays_before;
+      int first_taken = fall_at + low_edges + 2;
+      ring_traffic = 0;
+      wait_ring_empty();
+      cut_before = ring_model.frames_reset;
+      strays_before = ring_model.stray_symbols;
+      for (int i = 0; i < 8; i++)
+        ring_queue.push_back(frame[i] | (i == fall_at ? RING_FALL : 0) | (i == fall_at + low_edges ? RING_RISE : 0));
+      foreach (strays[i])
+        ring_queue.push_back(strays[i]);
+      wait_ring_empty();
+      if (ring_model.frames_reset != cut_before + (fall_at > 0))
+        fail($sformatf("bench: the ring reset in %s cut %0d frames", what, ring_model.frames_reset - cut_before));
+      if (ring_model.first_symbol != ((first_taken < 8) ? frame[first_taken] : strays[first_taken - 8]))
+        fail($sformatf("bench: the first symbol taken after the ring reset in %s was %02h", what,
+                       ring_model.first_symbol));
+      if (ring_model.stray_symbols != strays_before + 8 + strays.size() - first_taken)
+        fail($sformatf("bench: %0d stray body symbols in %s", ring_model.stray_symbols - strays_before, what));
+      read_back(2'b11, 8'h20, what);
+      ring_traffic = 1;
+      predictions_run(what);
+    endtask
+
+    // A read that a hop two ahead has served passes this hop while its reset drops the header and
+    // the address. The data symbols taken after the release carry the bytes C0 00 01 00 as body
+    // symbols, which in the old six-symbol format would have been a write of 01 to CONTROL.
+    task own_reset_served_read(int low_edges);
+      bit [7:0] frame[8];
+      bit [7:0] strays[$];
+      bit [7:0] issue[4] = '{8'h40, 8'h40, 8'h41, 8'h40};
+      int first_taken = low_edges + 2;
+      frame[0] = 8'ha2;
+      frame[1] = {2'b01, RING_COUNTERS};
+      for (int i = 2; i < 8; i++)
+        frame[i] = stray_symbol();
+      for (int i = 0; i < 4; i++)
+        if (first_taken + i < 8)
+          frame[first_taken + i] = issue[i];
+        else
+          strays.push_back(issue[i]);
+      own_reset_cut(frame, 0, low_edges, strays, $sformatf("a served read cut by a ring reset over %0d edges", low_edges));
+    endtask
+
+    // The header of a frame for this hop falls on the third ring edge after the release, behind
+    // two dropped symbols that would start a write for this hop if they were taken.
+    function void frame_after_reset();
+      ring_queue.push_back(random_range(0, 255) | RING_FALL);
+      ring_queue.push_back(random_range(0, 255));
+      ring_queue.push_back(8'hc0 | RING_RISE);
+      ring_queue.push_back(8'hc0);
+    endfunction
+
+    task test_ring_cut();
+      bit [7:0] frame[8];
+      bit [7:0] strays[$];
+      string what;
+      start_up();
+      build_program(12, 10, 4);
+      ring_traffic = 1;
+      flip_percent = 3;
+      squash_percent = 1;
+      run_cycles(600);
+
+      // the previous hop's reset, at every place of the cut
+      for (int bodies = 0; bodies <= RING_DATA_SYMBOLS; bodies++) begin
+        bit [5:0] read_addresses[5] = '{RING_CONTROL, RING_THRESHOLD, RING_STATUS, RING_COUNTERS + 6'(bodies % COUNTERS), 6'h2a};
+        previous_hop_cut(1, RING_CONTROL, random32() & 32'hfffffffc, bodies,
+                         $sformatf("a CONTROL write cut after %s", cut_place(bodies)));
+        previous_hop_cut(1, RING_THRESHOLD, {random32() & 32'hffffff00, 8'h40}, bodies,
+                         $sformatf("a THRESHOLD write cut after %s", cut_place(bodies)));
+        previous_hop_cut(0, read_addresses[bodies % 5], random32(), bodies,
+                         $sformatf("a read of %02h cut after %s", read_addresses[bodies % 5], cut_place(bodies)));
+        mixed_cuts(bodies);
+      end
+
+      // this hop's reset: a write cut after its first data symbol, the rest taken after the
+      // release and followed by strays enough to complete it
+      frame[0] = 8'hc0;
+      frame[1] = {2'b01, RING_THRESHOLD};
+      for (int i = 0; i < RING_DATA_SYMBOLS; i++)
+        frame[2 + i] = {2'b01, ring_payload(32'h40, i)};
+      strays = {8'h40, 8'h40, 8'h41, 8'h40};
+      own_reset_cut(frame, 3, 2, strays, "a THRESHOLD write cut by a ring reset");
+      own_reset_served_read(2);
+      own_reset_served_read(3);
+
+      // a read whose header falls on the third ring edge after the release, with the core running
+      ring_traffic = 0;
+      wait_ring_empty();
+      frame_after_reset();
+      ring_read(RING_CONTROL);
+      ring_read(RING_THRESHOLD);
+      wait_ring_empty();
+      if (ring_model.first_symbol != 8'h80)
+        fail($sformatf("bench: the first symbol taken after the ring reset was %02h, not the read header",
+                       ring_model.first_symbol));
+      ring_traffic = 1;
+      predictions_run("a read on the third ring edge after the release");
+
+      // With the core idle, each cut write is followed by a write that must be served, and a
+      // write lands on the third ring edge after a release.
+      pause_and_drain();
+      ring_traffic = 0;
+      wait_ring_empty();
+      for (int bodies = 0; bodies <= RING_DATA_SYMBOLS; bodies++) begin
+        bit [7:0] value = 8'h30 + 8'(bodies);
+        what = $sformatf("a THRESHOLD write cut after %s", cut_place(bodies));
+        ring_frame_part(1, 0, 0, RING_THRESHOLD, {random32() & 32'hffffff00, 8'h40}, 1 + bodies);
+        if (bodies % 2 == 1)
+          ring_queue.push_back(gap_symbol());
+        ring_write(RING_THRESHOLD, {random32() & 32'hffffff00, value});
+        read_back(2'b11, value, $sformatf("a THRESHOLD write of %02h behind %s", value, what));
+      end
+      frame_after_reset();
+      ring_write(RING_THRESHOLD, {random32() & 32'hffffff00, 8'h40});
+      read_back(2'b11, 8'h40, "a THRESHOLD write on the third ring edge after the release");
+      if (ring_model.first_symbol != 8'hc0)
+        fail($sformatf("bench: the first symbol taken after the ring reset was %02h, not the write header",
+                       ring_model.first_symbol));
+      ring_write(RING_THRESHOLD, 32'h20);
+      wait_ring_empty();
+      run_cycles(ns_in_core_cycles(crossing_ns()));
+      model.set_config(2'b11, 8'h20);
+      resume();
+      ring_traffic = 1;
+      predictions_run("the writes behind cut frames");
+      $display("ring_cut: %0d frames cut, %0d of them served here, %0d cut by the ring reset, %0d stray body symbols",
+               ring_model.frames_cut, ring_model.served_cut, ring_model.frames_reset, ring_model.stray_symbols);
     endtask
 
     task test_random();
@@ -1888,7 +2249,10 @@ package itp_bench_pkg;
         "repeat_resolve": test_repeat_resolve();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
-        "ring": test_ring();
+        "ring": begin
+          test_ring();
+          test_ring_cut();
+        end
         "random": test_random();
         default: begin
           $display("BENCH FAIL: unknown test %s", test_name);

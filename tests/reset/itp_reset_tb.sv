@@ -215,10 +215,10 @@ module itp_reset_tb;
 
   // Sends a read frame that this hop serves (hop count 0) and looks for the
   // served header on ring_out.
-  task automatic ring_read(logic [7:0] address);
-    logic [7:0] frame [6];
+  task automatic ring_read(logic [5:0] address);
+    logic [7:0] frame [8];
     bit served;
-    frame = '{8'h80, address, 8'h00, 8'h00, 8'h00, 8'h00};
+    frame = '{8'h80, {2'b01, address}, 8'h40, 8'h40, 8'h40, 8'h40, 8'h40, 8'h40};
     served = 1'b0;
     foreach (frame[i]) begin
       @(negedge ring_clk);
@@ -318,9 +318,9 @@ module itp_reset_tb;
     core_cycles(UPDATE_WAIT);
 
     // Configuration, counter and status reads over the ring
-    ring_read(8'h00);
-    ring_read(8'h10);
-    ring_read(8'h02);
+    ring_read(6'h00);
+    ring_read(6'h10);
+    ring_read(6'h02);
     core_cycles(100);
 
     finish();

@@ -489,3 +489,31 @@ Release 2.0 was read for what its verification and hand-off leave out.
        1ghz-signoff`` (run r26); in CI, an entry inside and beyond a step
        segment's bar, a step moved into the next segment and a missing step
        table, for both releases
+   * - 41
+     - A previous hop is reset after it has passed the header ``0xC0`` of a
+       write for this hop, and the reset hop sends ``0x00``. The hop took the
+       idle symbols as address 0x00 and data 0, and CONTROL became 0, which
+       stopped prediction and training. After this hop's own reset in the
+       middle of a passing read, a data byte ``0xC0`` was taken as a write
+       header and the next bytes wrote CONTROL. The frame format gave a hop
+       no way to tell a cut frame from a whole one, since the idle symbol
+       equalled a data byte of 0 and data bytes could have bit 7 set.
+     - high
+     - Every symbol carries its class in bits 7:6 (header, body with six
+       payload bits, gap). A frame is a header and seven body symbols, and a
+       gap or a header inside it ends it, so it is lost. A write is applied
+       at its last data symbol only, and a served read replaces body symbols
+       only, so a cut stays visible to every later hop. The ring's sender
+       sends a cut frame again.
+     - ``ring`` (the cut frames at every place of the cut, by the previous
+       hop's reset and by this hop's own, with the rest of each frame sent
+       on after the release), ``random`` (the rest of a frame cut by a ring
+       reset is sent on), the unit test of the hop, and the layouts of 1.3
+       and 2.2 (run r27)
+   * - 42
+     - The floorplan check accepted a starting utilization up to 2 points
+       from 50%, while the plan and the settings hold it within a point.
+     - low
+     - The check's tolerance is 1 point.
+     - ``tests/cases/floorplan_utilization_off.tcl`` (48.5% expected) in CI;
+       the check on the floorplans of 1.3 and 2.2 (50.1% each, run r27)

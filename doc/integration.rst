@@ -9,10 +9,10 @@ the netlist, parasitics, the constraints of both modes and the pin order. The
 behaviour at the ports is specified in full in Interface of the itp block. These notes
 collect what the parent must do to place, feed, clock and connect the block.
 
-Two releases are handed over, each named by its commit in the release list
-(``doc/releases.rst``). Release 1.1 differs from 1.0 only in the request
-address, as the section Release 1.1 describes. Figures below name the run or
-the committed file they come from.
+Each release is named by its commit in the release list
+(``doc/releases.rst``). The sections at the end say what each release after
+1.0 changes for the parent. Figures below name the run or the committed file
+they come from.
 
 Outline and placement
 ---------------------
@@ -156,8 +156,8 @@ are the M9 straps (see Supplies).
   macros stand 21.1 um and the outer weight columns 28.6 um above that edge.
 - Ring and scan face the next block of the ring.
 
-Every input is registered at the block edge, except the resets and the scan
-ports, and every output comes from a flop through at most one gate.
+Which inputs are registered at the block edge is given in the interface
+(Ports), and every output comes from a flop through at most one gate.
 
 Routing over the block
 ----------------------
@@ -485,10 +485,11 @@ edge while the synchronized reset is low, so the domain's clock must run.
    * - Pin rises
      - ``rslv_ready`` rises at the second ``clk`` edge. The memories are
        cleared in 256 cycles, and ``req_ready`` rises once the configuration
-       has also been copied from the ring domain, within 300 cycles, or
-       within 12 ring cycles plus 12 cycles if that is longer.
+       has also been copied from the ring domain, within the bounds of the
+       interface (Reset).
      - Symbols are taken from the third ``ring_clk`` edge. The next transfer
-       carries the reset values of the configuration to the core.
+       carries the reset values of the configuration to the core, within the
+       bound of the interface (Register ring).
 
 No port accepts a transfer while its domain is in reset. A transfer on a port
 in the cycle in which its reset pin falls may be lost.
@@ -497,7 +498,9 @@ in the cycle in which its reset pin falls may be lost.
   may be released in either order, but ``req_ready`` stays low while the ring
   domain is held in reset, because no configuration copy arrives.
 - A ring reset of one copy drops every symbol that reaches it, so frames that
-  pass through that copy are lost while it lasts.
+  pass through that copy are lost while it lasts, and so is every frame that
+  it cuts. No hop serves a cut frame, and the ring's sender sends it again
+  (interface, Register ring).
 - The logic needs no minimum pulse in clock cycles, since the synchronizer
   holds the reset until the second edge after the pin rises. Electrically,
   each reset passes one port buffer (BUFx2) to the reset pins of its two
@@ -575,8 +578,11 @@ The idle symbol is 0x00.
 
 Each hop decrements the hop count of a frame that is not done, and the hop
 that sees 0 serves it. The hop count is 5 bits, so a frame can reach at most
-the 32nd hop after the point where it enters the ring. A read returns all four
-bytes from one copy of the register. The frame format and the register map
+the 32nd hop after the point where it enters the ring. A frame is eight
+symbols, and a read returns its 32 bits from one copy of the register. The
+symbol classes mark every frame symbol, so a hop finds frame boundaries by
+itself after a reset and drops a frame that a reset has cut. The sender must
+send a frame again when it returns cut. The frame format and the register map
 are given in Interface of the itp block, section Register ring.
 
 Scan
@@ -1153,3 +1159,24 @@ What the parent sees change:
   synchronizer's clock latency off that figure.
 - Each input pin gives its rise and fall capacitance, port net included, and
   its ``max_transition``; each output its ``max_capacitance``.
+
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 (850 MHz) and 2.2 (1 GHz) change the frame format of the
+register ring, so that a frame cut by a ring reset anywhere upstream is lost
+instead of being served. Both are built again from RTL, 1.3 with the stages
+and settings of 1.0 and 2.2 with those of 2.0, in 1.1's outline, pin
+positions and pin order. Their sign-off is open (README, Status), so the
+views under ``handoff/`` remain those of 1.2 and 2.1 until it is done.
+
+What the parent sees change:
+
+- The ring's sender must use the new format (Interface of the itp block,
+  Register ring): symbol classes in bits 7:6, frames of a header and seven
+  body symbols, a six-bit address and the 32 data bits six to a symbol. A
+  frame that comes back with a gap or a header among its eight symbols was
+  cut and is sent again.
+- The addresses of the registers are unchanged, and addresses are now six
+  bits.
+- Nothing else of the function changes. The fold of 1.1 is part of the RTL.

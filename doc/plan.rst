@@ -512,9 +512,8 @@ with the clock.
 How the grade is built
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The source is 1.1's patched copy, with the grade's own patches applied
-  after the fold's. The grade has no RTL patch of its own so far, so its RTL
-  is 1.1's and its bench runs are 1.1's with a core period of 1 ns.
+- The source is a copy of the tree. The grade has no RTL of its own, so its
+  bench runs are the tree's with a core period of 1 ns.
 - The stages are those of 1.0, run with the settings in ``flow/1ghz.tcl``
   and the constraints in ``constraints/1ghz``. The outline, every pin
   position, the macro columns and their orientations come out as in 1.1.
@@ -813,12 +812,50 @@ The check measures the step table of each corner itself, in a session on
 the same database and SPEF as the block's figures, with the load axis of the
 model, and reads it at every midpoint. A missing table, a corner, load axis
 or output port missing from it, a bracket that holds a load of the axis, or
-a line it does not parse fails the check. ``make fold-signoff`` and ``make
+a line it does not parse fails the check. ``make signoff`` and ``make
 1ghz-signoff`` then require the measured tables to equal those committed
-beside the models (``handoff/1.2/itp_steps_*.txt``,
-``handoff/1ghz/itp_steps_*.txt``), which CI's checks of the committed models
-read, and which the integration notes give the parent. A refinement that
+beside the models (``itp_steps_*.txt`` in the release's hand-off folder),
+which CI's checks of the committed models read, and which the integration
+notes give the parent. A refinement that
 halved bent segments down to 0.02 fF with no round limit was tried on the
 views of r23: with a step on most outputs between 23 and 46 fF, it added
 points at every step and was stopped after about 35 minutes; the load
 refinement stays as in r23.
+
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 (850 MHz) and 2.2 (1 GHz) mend the ring hop, which served a
+frame that a ring reset had cut. A hop could not tell a cut frame from a
+whole one: the idle symbol equalled a data byte of 0, and data bytes could
+have bit 7 set. A write whose header had passed the previous hop before that
+hop's reset was completed by the idle symbols of the reset hop and wrote 0
+to CONTROL, and after a hop's own reset a data byte of a passing frame could
+be taken as a header.
+
+- Every symbol now carries its class in bits 7:6: header, body (six payload
+  bits) or gap. A frame is a header and seven body symbols, with a six-bit
+  address and the 32 data bits six to a symbol. A gap or a header inside a
+  frame ends it, and the frame is lost at this hop and every later one. A
+  write is applied at its last data symbol only, and a served read replaces
+  body symbols only, so a cut stays visible downstream (Interface of the itp
+  block, Register ring).
+- The hop keeps its single register stage from ``ring_in`` to ``ring_out``
+  and its holding register. The frame counter gains two states, and the
+  holding register gathers a write's data bits 7:0 from the first two data
+  symbols. The ring domain runs at 10 ns with 5 ns port budgets, so the
+  change has no timing cost.
+- The fold of 1.1 is now part of the tree's RTL, model, bench and
+  specification. The ECO that added it to 1.0's layout is not needed by a
+  layout built from this RTL: ``eco/fold``, ``flow/fold.mk``, the fold ECO's
+  scripts and ``signoff/itp_fold.toml`` stay in the tree as the record of
+  release 1.1 and run at commit 2b0bd44, outside the build and CI.
+- Both grades are built again from RTL. 1.3 runs the stages, settings,
+  floorplan and ECO driver of 1.0 on the tree (``make signoff``), so it keeps
+  the table order of 1.0 (review row 25). 2.2 runs those of 2.0 on a copy of
+  the tree (``make 1ghz-signoff``). Each keeps the outline, pin positions and
+  pin order of 1.1, and the target compares its abstract's outline and signal
+  pins with the committed one.
+- The views are those of 1.2 and 2.1: table models for both modes at SS, TT
+  and FF, the step tables of the outputs, the abstract, netlist, SPEF, the
+  SDC of each mode and the pin order, checked as in Check of the models.

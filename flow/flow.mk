@@ -187,7 +187,7 @@ $(HANDOFF_DIR)/itp.pin_order: constraints/itp.pin_order
 # Like the stages, the views are redone on a change of content only.
 # Releases after 1.0 take their timing models from the block's own tables
 # (HANDOFF_MODEL=tables). 1.0's views keep the rules they were released with.
-HANDOFF_MODEL ?= single
+HANDOFF_MODEL ?= tables
 HANDOFF_MODEL_KEYS = $(if $(filter tables,$(HANDOFF_MODEL)),$(HANDOFF_DIR)/tables.key,\
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itp_$(corner).key))
 HANDOFF_KEYS = $(HANDOFF_DIR)/handoff.key $(HANDOFF_MODEL_KEYS) \

@@ -3,7 +3,7 @@ source flow/checks.tcl
 
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$flow_dir/2_floorplan.odb"}]
 set placed_db [expr {[info exists ::env(CHECK_PLACED_DB)] ? $::env(CHECK_PLACED_DB) : "$flow_dir/4_place.odb"}]
-set utilization_tolerance 0.02
+set utilization_tolerance 0.01
 set min_channel_width 10.0
 set failures 0
 
@@ -54,7 +54,7 @@ if {[info exists utilization_reported]} {
       [expr {100 * $utilization}] [expr {100 * $place_density}]]
   }
 } elseif {abs($utilization - $core_utilization) > $utilization_tolerance} {
-  lappend problems [format "utilization %.1f%% is not within %.0f points of %.0f%%" \
+  lappend problems [format "utilization %.1f%% is not within %.0f point of %.1f%%" \
     [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $core_utilization}]]
 }
 if {abs($aspect - $core_aspect) > 0.01 * $core_aspect} {

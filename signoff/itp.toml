@@ -35,6 +35,10 @@ committed = "handoff/itp_*.lib"
 built = "build/handoff/itp_*.lib"
 
 [[rebuilt]]
+committed = "handoff/itp_*.sdc"
+built = "build/handoff/itp_*.sdc"
+
+[[rebuilt]]
 committed = "handoff/itp.pin_order"
 built = "build/handoff/itp.pin_order"
 
@@ -46,8 +50,8 @@ reason = "scan chains are stitched by location after global placement"
 
 [[allow]]
 what = "unread_input"
-names = ["req_pc[0]", "req_pc[1]", "req_pc[21]", "req_pc[22]", "req_pc[23]", "req_pc[24]", "req_pc[25]", "req_pc[26]", "req_pc[27]", "req_pc[28]", "req_pc[29]", "req_pc[30]", "req_pc[31]", "req_pc[32]", "req_pc[33]", "req_pc[34]", "req_pc[35]", "req_pc[36]", "req_pc[37]", "req_pc[38]", "req_pc[39]", "req_pc[40]", "req_pc[41]", "req_pc[42]", "req_pc[43]", "req_pc[44]", "req_pc[45]"]
-reason = "the set, tag and hash of the specification read only req_pc[20:2], so bits 1 to 0 and 45 to 21 have no load"
+names = ["req_pc[0]", "req_pc[1]"]
+reason = "branch addresses are 4-byte aligned, so the fields of the specification never read bits 1 and 0"
 
 [[crossing]]
 scheme = "reset"

@@ -517,3 +517,26 @@ Release 2.0 was read for what its verification and hand-off leave out.
      - The check's tolerance is 1 point.
      - ``tests/cases/floorplan_utilization_off.tcl`` (48.5% expected) in CI;
        the check on the floorplans of 1.3 and 2.2 (50.1% each, run r27)
+   * - 43
+     - With ``ring_clk`` at 0.2 ns, a ring reset of 0.42 ns arrives while the
+       configuration request is high and the core's synchronizer has taken
+       it. After the release the ring samples the acknowledge low, loads its
+       held copy again and raises a new request, and the core's acknowledge
+       of the old one then closes the new round. The handshake runs a round
+       out of phase, the held copy changes within a nanosecond of the core
+       taking it, and STATUS bit 1 clears early. Short core resets do the
+       same to both handshakes from the other side.
+     - medium
+     - None in the RTL of 1.3 and 2.2. The interface gives the least pulse
+       of each reset while the other domain runs: ``ring_rst_n`` 3 ``clk``
+       cycles plus 1 ``ring_clk`` cycle (the fault needs the old acknowledge
+       to rise after the ring's second sample, so less than 2 ``clk`` cycles
+       plus 1 ring cycle), and ``rst_n`` 4 ring cycles plus 1 ``clk`` cycle.
+       At the 10 ns ring clock a ring reset of any length is safe.
+     - Run r27, in a copy of the bench outside the tree with monitors on
+       both handshakes: ring reset pulses swept at ring clocks of 0.2 to
+       10 ns (67,296 aimed pulses and 432 runs pass at the rule), core reset
+       pulses swept to 3 ring cycles (faults up to 2.63). The committed bench
+       has no such monitor, since sign-off's design check refuses a bench
+       that reaches inside the design, and its own checks see the fault at
+       0.2 and 0.3 ns only.

@@ -501,8 +501,11 @@ in the cycle in which its reset pin falls may be lost.
   pass through that copy are lost while it lasts, and so is every frame that
   it cuts. No hop serves a cut frame, and the ring's sender sends it again
   (interface, Register ring).
-- The logic needs no minimum pulse in clock cycles, since the synchronizer
-  holds the reset until the second edge after the pin rises. Electrically,
+- The handshakes between the domains need a least pulse in clock cycles,
+  which the interface gives (Reset): ``ring_rst_n`` low for 3 ``clk`` cycles
+  plus 1 ``ring_clk`` cycle, and ``rst_n`` for 4 ``ring_clk`` cycles plus 1
+  ``clk`` cycle, while the other domain runs. At 850 MHz and a 10 ns ring
+  clock that is 13.5 ns and 41.2 ns. Electrically,
   each reset passes one port buffer (BUFx2) to the reset pins of its two
   synchronizer flops and reaches nothing else. A low pulse at the pin must
   cover the DFFASRHQNx1's Liberty pulse width at its reset pin's transition,
@@ -511,9 +514,8 @@ in the cycle in which its reset pin falls may be lost.
   that least pulse, with the port transition of the SDC's driver and the
   hand-off SPEF (``scripts/reset_pulse.tcl``, run r23). The Liberty width
   grows about 1 ps for each picosecond of transition above 40 ps, so a slow
-  parent driver raises it. The testbench applies pulses from one cycle of the
-  domain's clock upward, so we ask the parent for at least one cycle, which
-  is over twenty times the figure.
+  parent driver raises it, but it stays far below the pulse that the
+  handshakes need.
 
 .. list-table:: Least low pulse at the pin (ps)
    :header-rows: 1

@@ -569,6 +569,13 @@ Each reset is asynchronous, active low, and acts on its own domain alone. It is
 synchronized in its domain by two flops that assert at once and release on the
 second clock edge after the pin rises.
 
+While the other domain runs, a reset must stay low long enough for the
+handshakes between the domains to settle: ``ring_rst_n`` for at least 3 ``clk``
+cycles plus 1 ``ring_clk`` cycle, and ``rst_n`` for at least 4 ``ring_clk``
+cycles plus 1 ``clk`` cycle. A shorter pulse can leave the configuration or
+counter handshake one round out of phase, so that a held copy is taken while
+it changes. Every bound below assumes pulses of these lengths.
+
 .. list-table::
    :header-rows: 1
 

@@ -400,8 +400,9 @@ the bench had been fixed:
   body symbols, which arrive with no frame in progress, so no register
   changes.
 
-The runs were also applied to the bad-input patches of ``tests/cases``. Every
-RTL patch is caught except two. Both keep the core configuration copy, or the
+The runs were also applied to the bad-input patches of ``tests/cases`` (run
+r27, each patch on a copy of the present RTL, every run of the set). Every
+RTL and memory-model patch is caught except two. Both keep the core configuration copy, or the
 ring's request for it, through a core reset. Neither shows at the ports,
 because the copy is reloaded before ``req_ready`` rises. The patch that lets the
 weight memories be read during scan shift is caught by the macro check of
@@ -412,19 +413,14 @@ caught. Nearly all survivors change only the timing of the configuration and
 counter handshakes, within the bounds of the specification.
 
 The mutation check of sign-off (``--only lock,design,bench,mutants``) draws 30
-mutants over all modules and 20 in control logic. We ran the main draw and the
-draws of seeds 7, 11 and 23 on the bench of release 1.1, each in about 5
-minutes with 4 threads. With the locked ring phases of ``core_reset``
-(releases 1.2 and 2.1), the main draws of 1.0, 1.1 and the grade were run
-again (``make mutants``, ``make fold-function`` and ``make 1ghz-function``,
-3 threads): each caught 28 of 30 and 20 of 20, with the two survivors of the
-table below. Run r25 drew seeds 7, 11 and 23 again on the present bench
-(after the bench change of r23) for release 1.1 and for the grade
-(``signoff run signoff/itp_fold.toml`` and ``signoff/itp_1ghz.toml``,
-``--only lock,design,bench,mutants --seed N -j 1``, 591 to 663 s each). Each
-draw caught what the table gives, and the grade's draws left the same
-survivors as 1.1's, mutant for mutant; the survivors are those that these
-seeds left before, and stay for the reasons below.
+mutants over all modules and 20 in control logic. Run r27 drew the main draw
+and seeds 7, 11 and 23 on the present RTL and bench, with the new frame format
+and the cut frames (``signoff run signoff/itp.toml``, main draw with
+coverage at 3 threads in 456 s, seeds with ``--seed N -j 2`` in 500 to 655 s
+each). Each draw caught what the table gives, with the same survivors as the
+draws of releases 1.1 and 2.1 in run r25, mutant for mutant, and they stay for
+the reasons below. The 1 GHz grade's RTL is the tree's, so its draws are the
+same.
 
 .. list-table::
    :header-rows: 1
@@ -437,16 +433,16 @@ seeds left before, and stay for the reasons below.
      - 28 of 30
      - 20 of 20
      - test enable of a clock gate, armed flag of the configuration copy
-   * - seed 7 (1.1 and grade, run r25)
+   * - seed 7
      - 30 of 30 (one more proved equivalent and replaced)
      - 19 of 20
      - ring address decode of CONTROL
-   * - seed 11 (1.1 and grade, run r25)
+   * - seed 11
      - 28 of 30
      - 19 of 20
      - fold of table 10, bit 28 of MISPREDICTS, configuration load without
        request
-   * - seed 23 (1.1 and grade, run r25)
+   * - seed 23
      - 27 of 30
      - 20 of 20
      - held copy gate open, head distance of a squash, core copy gate enable
@@ -518,9 +514,9 @@ The survivors are left as they are, for these reasons:
   within the specification can catch it.
 - Ring address decode of CONTROL (seed 7) is equivalent. The mutant inverts the
   register that holds "the address is CONTROL" wherever it is read, also in its
-  own hold path, so between the address symbol and the last data byte it
-  toggles three times and is right again at the one edge that uses it, the
-  write of the last data byte. The proof did not decide it within its time. A
+  own hold path, so between the address symbol and the last data symbol it
+  toggles five times and is right again at the one edge that uses it, the
+  write at the last data symbol. The proof did not decide it within its time. A
   copy of the RTL with the same change passes all twelve runs.
 - Fold of table 10 (seed 11) is equivalent at the ports. Inverting one step of
   the fold inverts one fixed bit of the index of table 10 for every lookup and

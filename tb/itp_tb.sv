@@ -2103,6 +2103,10 @@ package itp_bench_pkg;
       bit [7:0] frame[8];
       bit [7:0] strays[$];
       string what;
+      // The ring is drained first, because the reset below starts the counter traces again and a
+      // counter read still on the ring would be judged against them.
+      ring_traffic = 0;
+      wait_ring_empty();
       start_up();
       build_program(12, 10, 4);
       ring_traffic = 1;

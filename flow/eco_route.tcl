@@ -320,7 +320,10 @@ if {$failed} {
   if {![llength $pins]} { utl::error FLW 86 "detailed route failed: $message" }
   set handle [open [report_file eco_round$round.nets] a]
   foreach {match pin} $pins {
-    set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    # The router prints the name as the database holds it, with the brackets
+    # of flattened hierarchy escaped.
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [file dirname $pin]]] }
     if {$inst eq "NULL"} { utl::error FLW 99 "no instance for pin $pin" }
     set net [[$inst findITerm [file tail $pin]] getNet]
     if {$net eq "NULL" || [dict exists $touched [$net getName]]} {

@@ -648,15 +648,15 @@ and the core reset's clearing sweep clears every memory.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database
+``make handoff`` writes the views of 1.3 from the final database
 (``build/flow/6_final.odb``) into ``build/handoff/``, and ``make
-fold-handoff`` and ``make 1ghz-handoff`` those of 1.2 and 2.1 into
-``build/fold/handoff/`` and ``build/1ghz/handoff/``. They build the flow
-stages first where their inputs have changed. The abstract, netlist and
-parasitics come from one session of ``flow/handoff.tcl``. 1.0's timing
-models come from a session of each corner (``flow/timing_model.tcl``), and
-those of 1.2 and 2.1 from ``scripts/timing_model_tables``. Each mode's
-constraints come from ``flow/handoff_constraints.tcl``.
+1ghz-handoff`` those of 2.2 into ``build/1ghz/handoff/``. They build the
+flow stages first where their inputs have changed. The abstract, netlist and
+parasitics come from one session of ``flow/handoff.tcl``, the timing models
+from ``scripts/timing_model_tables`` and each mode's constraints from
+``flow/handoff_constraints.tcl``. The committed views are in ``handoff/``
+(1.3) and ``handoff/1ghz/`` (2.2). Those of earlier releases are in the same
+folders at their commits, 1.2's in ``handoff/1.2/`` at 2b0bd44.
 
 .. list-table::
    :header-rows: 1
@@ -683,10 +683,10 @@ constraints come from ``flow/handoff_constraints.tcl``.
      - ``itp_SS.lib``, ``itp_TT.lib``, ``itp_FF.lib`` for max analysis, and
        ``itp_SS_min.lib``, ``itp_TT_min.lib``, ``itp_FF_min.lib`` for min
        analysis
-     - for 1.2 and 2.1 (``handoff/1.2/``, ``handoff/1ghz/``), tables over the
-       pins' transitions and the outputs' loads for both modes, from
-       single-threaded sessions on the final database and its SPEF; 1.0's
-       (``handoff/``) as released, ``func`` at ideal edges (see Timing models)
+     - tables over the pins' transitions and the outputs' loads for both
+       modes, from single-threaded sessions on the final database and its
+       SPEF (see Timing models), and the step table of every output
+       (``itp_steps_SS.txt`` and so on)
    * - Constraints
      - ``itp_func.sdc``, ``itp_shift.sdc``
      - as the timer read them, with ``scan_en`` held by case analysis
@@ -697,8 +697,11 @@ constraints come from ``flow/handoff_constraints.tcl``.
 Timing models
 -------------
 
-Releases 1.2 and 2.1 carry models whose tables follow the parent's edges and
-loads. Each corner has a pair of models of the cell ``itp``, and the parent
+Releases 1.2 to 1.3 and 2.1 to 2.2 carry models whose tables follow the
+parent's edges and loads. The figures in this section were measured on the
+models of 1.2 and 2.1 (run r26, ``handoff/1.2/`` and ``handoff/1ghz/`` at
+2b0bd44). The models of 1.3 and 2.2 are written by the same generator from
+their own layouts. Each corner has a pair of models of the cell ``itp``, and the parent
 must read both. The late model serves max analysis and the early model min
 analysis, for example at SS:
 
@@ -815,8 +818,7 @@ last point of each axis is the pin's ``max_transition`` or
 ``max_capacitance``. The load limit is set by the transition at the port
 reaching 320 ps, on the weakest output driver.
 
-What the axes show, at SS (``handoff/1.2/itp_SS.lib`` and
-``handoff/1ghz/itp_SS.lib``):
+What the axes show, at SS (1.2's and 2.1's ``itp_SS.lib``):
 
 - The latest ``clk`` insertion (rising edge) is 295.1 ps at a 1 ps edge on the
   pin and 301.0, 328.1 and 342.1 ps at 20 and 160 ps and at the limit in 1.2.
@@ -933,13 +935,13 @@ the step at another load, so neither side of the flat figure's step is more
 right than the other. The check's bar in that one segment is therefore 2 ps
 plus half the step of the same figure (plan, Check of the models).
 
-The step table of each release and corner (``handoff/1.2/itp_steps_*.txt``
-and ``handoff/1ghz/itp_steps_*.txt``) gives every output's step load, as a
-bracket of 0.005 fF, and the step of each of its delays and transitions
-(rise and fall, late and early). ``scripts/port_steps.tcl`` measured them on
-the final database and SPEF of run r26, and the model check of that run
-measured them again and found them equal. The document Output steps of
-releases 1.2 and 2.1 (``doc/port_steps.rst``, generated from those tables)
+The step table of each release and corner (``itp_steps_*.txt`` beside the
+models) gives every output's step load, as a bracket of 0.005 fF, and the
+step of each of its delays and transitions (rise and fall, late and early).
+``scripts/port_steps.tcl`` measured those of 1.3 and 2.2 on the final
+databases and SPEFs of run r27, as it measured those of 1.2 and 2.1 in run
+r26. The document Output steps of releases 1.3 and 2.2
+(``doc/port_steps.rst``, generated from the committed tables)
 lists, for each port, corner and release, the step load, the load segment
 that holds it and the largest step of the port's delays and of its
 transitions:
@@ -1169,8 +1171,11 @@ Releases 1.3 (850 MHz) and 2.2 (1 GHz) change the frame format of the
 register ring, so that a frame cut by a ring reset anywhere upstream is lost
 instead of being served. Both are built again from RTL, 1.3 with the stages
 and settings of 1.0 and 2.2 with those of 2.0, in 1.1's outline, pin
-positions and pin order. Their sign-off is open (README, Status), so the
-views under ``handoff/`` remain those of 1.2 and 2.1 until it is done.
+positions and pin order (run r27). Their views are in ``handoff/`` and
+``handoff/1ghz/``. 1.3's abstract and pin order equal 1.1's byte for byte,
+and 2.2's abstract equals 2.1's. The timing models and step tables are new,
+from the new layouts. Whether sign-off has passed them is in the README
+(Status).
 
 What the parent sees change:
 

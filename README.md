@@ -7,25 +7,31 @@ cache (128 x 64 SRAMs). The branch unit resolves each prediction by its record I
 mispredicted and low-margin ones train the weights, and a squash removes wrong-path
 predictions and restores the path history exactly. A register ring carries the
 configuration and event counters. The block is one flat level in ASAP7, in two
-speed grades of one outline and pin order: 850 MHz (1,176 ps, releases 1.0,
-1.1 and 1.2) and 1 GHz (1,000 ps, releases 2.0 and 2.1). Releases 1.2 and 2.1
-keep the layouts of 1.1 and 2.0 with timing models that follow the parent's
-transitions and loads in both modes, and a step table of every output port
-for the parent; `signoff` and the project's own model check pass them (run
-r26, see Status).
+speed grades of one outline and pin order: 850 MHz (1,176 ps, releases 1.0 to
+1.3) and 1 GHz (1,000 ps, releases 2.0 to 2.2). The tree holds the RTL of
+releases 1.3 and 2.2, which mend the register ring so that a frame cut by a
+ring reset is lost instead of being served. Their layouts are built from RTL
+(run r27) and their sign-off is open. Releases 1.0 to 2.1 are signed off and
+build at their commits (see Releases).
 
-![itp 1.1, routed, without fill](runs/layout_final.png)
+![itp 1.3, routed, without fill](runs/layout_1_3.png)
 
-Release 1.1 as routed in run r20, without filler cells: weight-table macros in
-blue, standard cells in green, the clock tree in red and signal wiring in grey.
+Release 1.3 as routed in run r27, without filler cells, drawn by
+`scripts/layout_picture.py` from the final DEF: weight-table macros in blue,
+standard cells in green, the clock tree in red and signal wiring in grey.
 Five weight-table columns stand against the north edge (the fifth in the
 middle), the two target-cache columns at the south end of the centre, and the
-logic in the channels between them.
+logic in the channels between them. 1.1's picture of run r20 is
+`runs/layout_final.png`.
 
 ## Releases
 
 Each release is named by its commit in `doc/releases.rst`, with the run that
-signed it off.
+signed it off. Each builds at its own commit (1.0 also at 2b0bd44, byte for
+byte): at 2b0bd44, `make signoff` builds 1.0 and then 1.1 and 1.2 by the fold
+ECO, and `make 1ghz-signoff` builds 2.0 and 2.1. From cd46673 on, the tree's
+RTL holds the fold and the mended ring hop, and `make signoff` and `make
+1ghz-signoff` build releases 1.3 and 2.2 from it.
 
 | release | commit | what it is |
 |---|---|---|
@@ -36,42 +42,49 @@ signed it off.
 | 2.1 | 2b0bd44 | 2.0's layout with the same kind of models and step tables (`make 1ghz-signoff`, run r26; the models as written at a92d74a) |
 
 Release 1.0 read only `req_pc[20:2]`, so two branches 2 MB apart aliased.
-Release 1.1 XORs bits 45:21 onto bits 20:9 ahead of the request register
-(`doc/interface.rst` as patched by `eco/fold`). The 1.0 RTL, bench and
-scripts are unchanged, and `make signoff` still builds 1.0 byte for byte. The
-ECO adds 50 cells in free sites (25 port buffers and 25 XOR2), moves and
-resizes no 1.0 cell, and routes 87 nets again in a window, with every other
-wire kept.
+Release 1.1 XORs bits 45:21 onto bits 20:9 ahead of the request register, by
+an ECO on 1.0's routed database that adds 50 cells in free sites (25 port
+buffers and 25 XOR2), moves and resizes no 1.0 cell, and routes 87 nets
+again in a window. The ECO's patches and scripts (`eco/fold`, `flow/fold.mk`,
+`flow/fold_eco.tcl`, `flow/fold_edit.tcl`, `scripts/fold_paths.tcl`,
+`signoff/itp_fold.toml`) stay in the tree as its record, outside the build
+and CI, and run at 2b0bd44. Releases 1.3 and 2.2 change the ring's frame
+format (Interface, Register ring), and the ring's sender in the parent must
+follow it.
 
 ## Status
 
-**SIGNOFF PASS for all three releases.** Release 1.0 is signed off by `make signoff` in
-two clean clones (run r18) and again in a third (run r19, 29 checks passed,
-byte-identical hand-off views and the same figures), and under `signoff run
---release` (r18, 30 passed). Release 1.1 is signed off by `make
-fold-signoff` and by `signoff run signoff/itp_fold.toml --release` in the
-clone of r19 (run r20: `make fold-signoff` SIGNOFF PASS with 30 checks passed and every own check passed, then the release run SIGNOFF PASS with 31 passed), with equivalence proved against the
-patched RTL and the frozen table met. Release 2.0, the 1 GHz grade, was built
-from RTL in a clean clone by `make 1ghz` and signed off there (run r22): `make
-1ghz-signoff` SIGNOFF PASS with 28 checks passed and every own check passed,
-then `signoff run signoff/itp_1ghz.toml --release` SIGNOFF PASS with 30 passed, the lock check and the record included. Its stage keys leave every 1.0 and 1.1 stage as it was (r22).
+**Releases 1.3 and 2.2: not signed off.** The tree holds their RTL: the
+fold of 1.1 and the mended ring hop, whose symbols carry their class in bits
+7:6 so that a hop drops a frame that a ring reset has cut (plan, Releases
+1.3 and 2.2). The bench and the hop's unit test pass with the new format,
+and the ring run's cut frames fail on the RTL before the mend. Run r27 built
+both layouts from RTL with the stages and settings of 1.0 (1.3) and of 2.0
+(2.2), from an empty build. Their ECO stages ended with setup +7.5 ps and
+hold +7.7 ps (1.3, one round, 9 delay cells) and +6.3 ps and +5.7 ps (2.2,
+two rounds), with 0 routing violations and 0 electrical, in the stage's own
+extraction at SS and FF. Both floorplans start at 50.1%. 1.3's abstract and
+pin order equal 1.1's byte for byte, and 2.2's abstract equals 2.1's. The
+views and step tables of both are committed in `handoff/` and
+`handoff/1ghz/` (`runs/r27_releases_1_3_and_2_2.rst`).
 
-**Releases 1.2 and 2.1: SIGNOFF PASS, and the model check passed.** Run
-r26 rebuilt every layout from an empty build on a replaced machine, in a
-clone at a path of the same length as r19's, with the same ECO figures and
-the checksums of r19 (1.0) and r22 (the grade), and every committed view
-byte for byte. At 2b0bd44 it ran `make signoff THREADS=7` and `make
-1ghz-signoff THREADS=8` side by side: SIGNOFF PASS itp (29 passed), itp_fold (30 passed) and itp_1ghz (29 passed), the model check passed for both releases with the step tables that it measured equal to the committed ones, own checks 5 of 5 in each, and both targets exited 0. Then `signoff run
-signoff/itp_fold.toml --release` and `signoff run signoff/itp_1ghz.toml
---release`, run beside the targets' last parts at the same commit, gave SIGNOFF PASS with 31 and 30 passed. The model check's bar between points is 2 ps,
-or, in the one load segment of an output that holds that output's own step,
-2 ps plus half the step of the same figure (plan, Check of the models): OpenSTA's delay
-calculation turns to another form of the port net's pi model at one load per
-output, and the delay and transition jump by up to 10.6 ps there, which no
-table can follow to better than half the jump. The largest differences were
-0.95 ps at grid points, 1.99 ps between points outside the step segments, and in step segments 5.26 ps against a bar of 7.31 ps (`ring_out[5]` of 1.2 at FF, step 10.61 ps) and 4.18 ps against 6.16 ps (`scan_out[0]` of 2.1 at FF, step 8.32 ps) (`runs/r26_releases_1_2_and_2_1.rst`).
+**Releases 1.0 to 2.1: SIGNOFF PASS**, each at its commit. Release 1.0 was
+signed off by `make signoff` in two clean clones (run r18) and again in a
+third (r19, 29 checks passed, byte-identical hand-off views), and under
+`signoff run --release` (r18, 30 passed). Release 1.1 was signed off by
+`make fold-signoff` (r20, 30 passed) and `--release` (31 passed), release
+2.0 by `make 1ghz-signoff` (r22, 28 passed) and `--release` (30 passed).
+Releases 1.2 and 2.1 were signed off at 2b0bd44 in run r26, on layouts
+rebuilt from an empty build with every view byte for byte: `make signoff`
+and `make 1ghz-signoff` gave SIGNOFF PASS itp (29 passed), itp_fold (30) and
+itp_1ghz (29), the model check passed within its bars (largest differences
+0.95 ps at grid points, 1.99 ps between points, 5.26 ps against a bar of
+7.31 ps in a step segment), and `--release` gave SIGNOFF PASS with 31 and 30
+passed (`runs/r26_releases_1_2_and_2_1.rst`).
 
-CI (`.ci/run`) on a clean clone of 2b0bd44, with the environment emptied, passed 42 checks and failed none, in 65 min 18 s at 8 threads while the sign-off runs of r26 shared the machine; the later commits change documents and records only.
+CI (`.ci/run`) on a clean clone of cd46673, with the environment emptied,
+passed 42 checks and failed none, in 48 min at 4 threads while the layouts of
+r27 shared the machine.
 
 Closed:
 
@@ -113,8 +126,19 @@ Closed:
   step-segment bar included (run r26). The step table of every output, corner
   and release is committed beside the models, and `doc/port_steps.rst` gives
   it to the parent.
-- Mutation seeds 7, 11 and 23 drawn again on the present bench for 1.1 and
-  the grade (run r25), their survivors argued in `doc/verification.rst`.
+- The ring hop of 1.3 and 2.2: the new frame format in the specification,
+  RTL, model and bench, the cut frames at every place of the cut in the ring
+  run (the previous hop's reset and the hop's own, with the rest of each
+  frame sent on after the release), which fails on the RTL before the mend,
+  and the cut cases of the hop's unit test (run r27). Coverage 100% of 340
+  lines and 143 branches; 25 of the 27 RTL and memory bad-input patches are
+  caught by the bench, the same two as before.
+- Mutation draws on the present RTL and bench (run r27): main 28 of 30 and
+  20 of 20, seeds 7, 11 and 23 30/19, 28/19 and 27/20, the same survivors as
+  in 1.1 and the grade, argued in `doc/verification.rst`.
+- The floorplan check holds the starting utilization within 1 point of 50%,
+  as the plan says, seen failing at an expected 48.5% in CI; 1.3 and 2.2
+  start at 50.1% (r27).
 - The worst setup and hold paths of each mode at SS and FF
   (`runs/r19_worst_paths.txt`), and three further DRC draws on 1.0's GDS
   (r19).
@@ -128,15 +152,25 @@ Closed:
 Open:
 
 - Mutant survivors, each argued in `doc/verification.rst`: in the main draw
-  of 1.0, 1.1 and the grade, `cfg_ack` stuck at 1 in the configuration
+  (run r27, as in 1.0, 1.1 and the grade), `cfg_ack` stuck at 1 in the configuration
   handshake's armed state (it moves only the first rise of `req_ready` after
   a core reset, within the specification's bound, at the same edge as the
   unchanged design reset one cycle later) and a clock gate's test enable
   stuck at 0 (it shows only while `scan_en` is high, and sign-off's design
-  check refuses a checker bound to the gate). Seeds 7, 11 and 23, drawn
-  again on the present bench for 1.1 and the grade (run r25), left one to
-  three more each, the same as before and the same in both (30 of 30 and
-  19 of 20; 28 of 30 and 19 of 20; 27 of 30 and 20 of 20).
+  check refuses a checker bound to the gate). Seeds 7, 11 and 23 (run r27)
+  left one to three more each, the same as in every earlier draw (30 of 30
+  and 19 of 20; 28 of 30 and 19 of 20; 27 of 30 and 20 of 20).
+- The handshakes between the domains need a least reset pulse, which the
+  interface now gives (Reset): `ring_rst_n` low for 3 `clk` cycles plus 1
+  ring cycle and `rst_n` for 4 ring cycles plus 1 `clk` cycle while the other
+  domain runs. A shorter pulse can leave a handshake a round out of phase
+  (found at a 0.2 ns ring clock, review row 43); the RTL has no fix. The
+  ring rule comes from the condition read in the RTL and 67,296 aimed pulses
+  in a copy of the bench with handshake monitors, the core rule from sweeps
+  alone (faults up to 2.63 ring cycles). The committed bench has no such
+  monitor, and some of its own core resets are shorter than the rule
+  (`core_reset`, `random` seeds 1 and 3), where the monitors saw the fault
+  and the bench's port checks did not.
 - 1.0's timing models are kept as released: `func` only, at an ideal
   transition on the input and clock pins (20 ps there moves clock to output
   and insertion by up to 6.5 ps at SS), with the output driver's transition
@@ -169,9 +203,10 @@ Open:
 - The grade's abstract differs from 1.1's in its M8 obstructions, which
   reach 6.3 and 4.4 um further east (integration notes); its signal pins,
   outline and M9 supply pins are 1.1's.
-- Releases 1.0 and 1.1 keep the table order whose carry-save groups cross
-  the die (review row 25), because their layout is released. Only the grade
-  places each group's tables in one column.
+- Releases 1.0, 1.1 and 1.3 keep the table order whose carry-save groups
+  cross the die (review row 25): 1.3 is built with 1.0's stages and
+  settings, since the mend asks for no other change. Only the grade places
+  each group's tables in one column.
 
 
 The 850 MHz figures below are those of release 1.1 (run r20) and the 1 GHz
@@ -212,7 +247,7 @@ a cell names another run.
 - `doc/verification.rst`: the testbench, its runs and the reference model.
 - `doc/releases.rst`: the release list, with each release's commit and run.
 - `eco/fold/`: the patches of release 1.1 to the specification, RTL, model and benches.
-- `runs/layout_1ghz.png`: the routed 1 GHz grade without fill, drawn like the picture above (run r22).
+- `runs/layout_2_2.png` and `runs/layout_1ghz.png`: the routed 1 GHz grade of releases 2.2 (run r27) and 2.0 (run r22) without fill, drawn like the picture above.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
@@ -227,10 +262,8 @@ as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run` calls it) |
-| `make signoff` | release 1.0: every stage from RTL to GDS, the hand-off views and their timing-model check (1.0's models as released), `signoff run` in both modes and the project's own checks on the final views; then `make fold-signoff` |
-| `make fold-signoff` | releases 1.1 and 1.2: the ECO stage on 1.0's final database, fill and GDS, the synthesis of the patched copy, the hand-off views with 1.2's timing models and their check, `signoff run signoff/itp_fold.toml` and the project's own checks on the ECO's final views |
-| `make fold-source`, `fold-synth`, `fold`, `fold-gds`, `fold-handoff` | the parts of release 1.1: the patched copy of the tree under `build/fold/source/` and its synthesis, the ECO stage, its GDS and its hand-off views under `build/fold/` |
-| `make fold-function` | the function group of `signoff` on release 1.1's patched copy |
+| `make signoff` | release 1.3: every stage from RTL to GDS, the hand-off views, their timing-model check with the step tables measured and compared with the committed ones, the abstract's outline and signal pins against the committed abstract, `signoff run` in both modes and the project's own checks on the final views |
+| `make lint` | Verilator's lint of the RTL |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the bench with mutation testing |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages, each saving a database under `build/flow/` |
@@ -238,19 +271,21 @@ as signed off.
 | `make clock-check` | insertion and skew over every sink at SS, TT and FF, on the clock-tree database |
 | `make scan-check` | the scan shift simulation on the placed netlist |
 | `make final-checks` | the project's own checks on the final database and netlist |
-| `make handoff` | the hand-off views of 1.0 under `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty timing model for SS, TT and FF, the SDC of each mode and the pin order |
-| `make timing-model-check` | 1.0's hand-off timing models against the flat block's timing at SS, TT and FF |
+| `make handoff` | the hand-off views of 1.3 under `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty timing model for SS, TT and FF (both modes), the SDC of each mode and the pin order |
+| `make timing-model-check` | 1.3's hand-off timing models against the flat block's timing at SS, TT and FF |
 | `make early` | `signoff run --early` on the placed database |
-| `make 1ghz-signoff` | releases 2.0 and 2.1, the 1 GHz grade: `make 1ghz` (the patched copy under `build/1ghz/source/`, every stage from RTL to GDS in `build/1ghz/flow/` and the views in `build/1ghz/handoff/`, with 2.1's timing models), the timing-model check, the abstract against 1.1's, `signoff run signoff/itp_1ghz.toml` and the project's own checks on the grade's final views |
+| `make 1ghz-signoff` | release 2.2, the 1 GHz grade: `make 1ghz` (a copy of the tree under `build/1ghz/source/`, every stage from RTL to GDS in `build/1ghz/flow/` and the views in `build/1ghz/handoff/`), the timing-model check with the step tables, the abstract against the 850 MHz one, `signoff run signoff/itp_1ghz.toml` and the project's own checks on the grade's final views |
 | `make 1ghz-synth`, `1ghz-place`, `1ghz-cts`, `1ghz-groute`, `1ghz-route`, `1ghz-eco`, `1ghz-gds`, `1ghz-handoff` | the grade's stages and views |
-| `make 1ghz-function` | the function group of `signoff` on the grade (1.1's bench at 1 ns) |
+| `make 1ghz-function` | the function group of `signoff` on the grade (the tree's bench at 1 ns) |
 
 A stage is redone when the content of its inputs changes. `THREADS` (default
 8, for example `make signoff THREADS=6`) sets the threads of each OpenROAD
-stage and of `signoff run`; results repeat at a fixed thread count.
+stage and of `signoff run`; results repeat at a fixed thread count. Run r27
+built 1.3's layout with `THREADS=6` and 2.2's with `THREADS=8`, and a
+rebuild that is to match it byte for byte uses the same counts.
 
 `make ci` runs the function group of `signoff` (lock, design, bench, coverage,
-mutants) for both releases beside the flow through placement, which stops on an unconstrained
+mutants) beside the flow through placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply pin. It then runs `signoff run --early` on the placed database, the
 floorplan and SLVT checks, the four-state reset check on the RTL and the placed
@@ -264,7 +299,7 @@ The project's own checks, each seen failing on its bad input:
 | `scripts/clock_report.tcl` | insertion from the clock pin and skew over every flop and macro clock pin, each corner, against 350 and 80 ps | the placed database, which has no tree (in CI), and `tests/cases/clock_late_sink.tcl` (run r05) |
 | `scripts/count_vt` | SLVT share of the cells other than taps, fill and decap, at most 35% | `tests/cases/count_vt_slvt.v` (in CI) |
 | `scripts/compare_abstract` | the grade's abstract against 1.1's: outline and every signal pin's shapes | a copy of 1.1's abstract with `clk` moved (in CI) |
-| `scripts/check_floorplan.tcl` | starting utilization and 3:2 outline (for the grade, utilization under the placement density), macro legality and orientation, keep-outs, pin sides, scan flops, routing layers | `tests/cases/floorplan_*` (in CI) |
+| `scripts/check_floorplan.tcl` | starting utilization within 1 point of 50% and 3:2 outline (for the grade, utilization under the placement density), macro legality and orientation, keep-outs, pin sides, scan flops, routing layers | `tests/cases/floorplan_*` (in CI), among them `floorplan_utilization_off.tcl`, which expects 48.5% |
 | `scripts/check_reset` | four-state reset simulation in Icarus: no control output unknown after reset | `tests/cases/reset_*.patch` (in CI) |
 | `scripts/scan_shift` | a random pattern shifted through every chain, lengths and clocks against the chain report | `tests/cases/scan_cut_chain.sed`, `tests/cases/scan_mixed_clock.sed` (in CI) |
 | `scripts/check_timing_model` | each port's setup and hold requirement, the resets' slack, clock to output and port transition (late and early) and the clock pins' insertion in the Liberty models, read for max and min analysis as the parent reads them, against the flat block with its SPEF, at every grid point and midpoint of each table, in `func`, `shift` and with `scan_en` free, within 1 ps on the grid and 2 ps between, or 2 ps and half the step of the same figure in the one load segment of an output that holds its step (step table measured by the check with `scripts/port_steps.tcl` on the same database and SPEF), at SS, TT and FF; 1.0's scalar models at ideal edges within 1 ps or 1% | `tests/cases/timing_model_dropped_axis.py` and `timing_model_moved_entry.py`, and with `timing_model_step_entry.py` an entry beyond a step segment's bar, a step moved into the next segment and a missing step table, against the committed models and step tables (in CI); `timing_model_late_output.sed` (run r16, SS) |

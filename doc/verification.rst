@@ -379,11 +379,15 @@ The register sweep judges 513 reads of counters and STATUS besides the exact
 reads of CONTROL, THRESHOLD and the unknown addresses. In ``ring``, 33 STATUS
 reads fall inside the window in which bit 1 must be 1.
 
-Beyond the ring periods of the runs, we repeated the run types by hand at
-periods from 0.2 to 97 ns, locked to ``clk`` (0.392, 0.588, 0.784, 1.176 and
-2.352 ns) and drifting, at several first-edge times. That was 544 runs, with
-``random`` at seeds 1 to 25. The RTL passed all of them once three faults of
-the bench had been fixed:
+Beyond the ring periods of the runs, the run types were repeated by hand at
+ring periods from 0.2 to 97 ns, three first-edge times each (run r27, 240
+runs of the ring cases, ``ring_reset``, ``ring``, ``core_reset`` and
+``random`` seeds 1 to 6). 237 passed. The three others failed at 0.2 ns, all
+with ``STATUS bit 1 clear 15 ring cycles after a configuration write, before
+its acknowledge could return``, after a ring reset of 0.42 ns that is shorter
+than the least pulse the interface now gives (Reset, review row 43). Earlier
+runs of this kind, 544 on the RTL before the frame format changed, found
+three faults of the bench, which were fixed:
 
 - The ring reset pin was driven straight from the value that the core side
   sets, and the core side can set it in the time step in which ``ring_clk``
@@ -679,9 +683,6 @@ and the RTL agrees with each reading that the runs reach.
 - Whether a request removed at its own squash edge counts towards the furthest
   tail is not stated. It changes the meaning of the next squash when it names
   the oldest allocation of the window. The bench never sends such a squash.
-- A squash that is ignored, or that removes nothing, is still registered. It
-  holds ``req_ready`` low for a cycle, blocks retirement at the next edge and
-  counts in SQUASHES.
 - Whether a squash between the release of ``rst_n`` and the first rise of
   ``req_ready`` counts in SQUASHES is not stated. The bench sends none there.
 - The threshold is compared unsigned, and a margin can exceed 255.
@@ -693,9 +694,7 @@ and the RTL agrees with each reading that the runs reach.
   whenever ``pred_hit`` is low.
 - STATUS bit 1 is read as "a configuration written has not yet been
   acknowledged by the core". A write that keeps the value sets it too, since
-  the Register ring section sets it on every write. The specification gives no
-  bound for the transfer after a ring reset, so the bench allows 40 ring cycles
-  there.
+  the Register ring section sets it on every write.
 - The copy that clears STATUS bit 1 is taken from the registers, so it is taken
   at a ring edge after the write at the earliest. The lower end of the window
   for bit 1 rests on this reading and on the two flops of each synchronizer.
@@ -710,6 +709,15 @@ Limits
   only where the rows it selects hold different weights, which is why the
   history runs train first and use low thresholds.
 - Counter values during traffic are checked against a window, not exactly.
+- After a ring reset the bench allows 40 ring cycles for the configuration
+  transfer and for STATUS bit 1 to clear, against the interface's 12 ring
+  cycles plus 12 ``clk`` cycles and 16 plus 12, so it checks a looser bound
+  there.
+- The bench drives some resets shorter than the least pulses of the
+  interface (Reset): ring resets in the runs at a 0.784 ns ring clock, and
+  core resets of ``core_reset`` and of ``random`` seeds 1 and 3. Its port
+  checks pass there, though a copy of the bench with monitors on the
+  handshakes saw a handshake a round out of phase (review row 43).
 - The bench never sends a lost frame again, as the ring's sender would. A cut
   is judged by the registers, STATUS and ``ring_out``, not by a retry.
 - The configuration is never changed while lookups or updates are in flight,

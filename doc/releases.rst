@@ -65,3 +65,9 @@ and ``make 1ghz-signoff`` and under ``--release``) at 2b0bd44, where the
 project's own timing-model check, which those targets run, passes them
 within the bars of the plan (Check of the models). Their models and views
 are those of d912e41; the commit adds the step tables.
+
+Releases 1.3 and 2.2 mend the register ring (the frame format of the
+interface, Register ring) and are built from RTL by ``make signoff`` and
+``make 1ghz-signoff``. They are not released: their views are committed at
+0cf9639 from the layouts of run r27, and sign-off still misses the clock
+slew of 1.3 and the IR drop of 2.2 (``runs/r27_releases_1_3_and_2_2.rst``).

@@ -113,3 +113,102 @@ Layouts
      - synthesis again (the run list changed) to the same netlist, so only the
        ECO stages ran; 1.3's ECO, final database and GDS equal the first
        run's byte for byte (6_final.odb 51e40dcf...)
+   * - ``make 1ghz-gds THREADS=8`` again
+     - 53e2904
+     - 07:34 to 08:14
+     - synthesis to the same netlist; ECO round 1 (2 delay cells) +6.3 /
+       +5.7 ps with 10 routing violations, round 2 only routes them again:
+       +6.3 / +5.7 ps, 0 routing violations, 0 electrical (ECO stage 2,219 s);
+       fill and GDS
+   * - ``make handoff THREADS=7`` and ``make 1ghz-handoff THREADS=8``
+     - 53e2904
+     - 20 min and 24 min
+     - every view of both releases. 1.3's abstract and pin order equal
+       ``handoff/itp.lef`` and ``handoff/itp.pin_order`` of 1.1 byte for
+       byte, and 2.2's abstract equals 2.1's; the models and mode SDCs are
+       new
+   * - ``scripts/check_timing_model`` with ``TIMING_MODEL_STEPS_ONLY=1`` and
+       ``THREADS=3``, for each release
+     - 53e2904
+     - 269 to 291 s a corner
+     - the step tables, no bracket at a load of the axis; committed with the
+       views at 0cf9639, with ``doc/port_steps.rst`` written from them
+
+The floorplans of both start at 50.1%, and the floorplan check, now held
+to 1 point of 50%, passes on them. Run ``scripts/check_floorplan.tcl`` with
+``tests/cases/floorplan_utilization_off.tcl``, which expects 48.5%, fails
+with ``utilization 50.1% is not within 1 point of 48.5%``.
+
+The pictures ``runs/layout_1_3.png`` and ``runs/layout_2_2.png`` were drawn by
+``scripts/layout_picture.py`` from each final DEF. The layouts look like 1.1's
+and 2.0's: the macro columns stand where the floorplan scripts put them, and
+the logic fills the centre channel and the band at the south.
+
+Sign-off
+--------
+
+The sign-off ran in a clone of 0cf9639 (``/var/cache/r27c``) whose build
+folder is a copy of the one above, so that no stage ran again, with the
+shared lock beside it. ``signoff run --release`` for both releases (``-j 3``
+each) ran beside ``make signoff THREADS=7`` and ``make 1ghz-signoff
+THREADS=8``, from 09:15.
+
+.. code-block:: text
+
+   SIGNOFF FAIL itp (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL itp_1ghz (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, levels, faults
+
+   itp       fail slew/func/TT: 61.396 ps (at most 60), u_record_table.g_record[2].lookup_q[43]/CLK; 4 of 7199 pins over
+   itp       fail slew/shift/TT: 61.396 ps (at most 60), u_record_table.g_record[2].lookup_q[43]/CLK; 4 of 7199 pins over
+   itp_1ghz  fail drop/VDD: 3.3261 % (at most 2), 23.3 mV at clock_tree_clk_3 (168.102, 110.97)
+   itp       fail bench_cycles: 4337, recorded as 4133 (within 82.7)
+   itp_1ghz  fail bench_cycles: 4490, recorded as 4310 (within 86.2)
+
+.. list-table:: Sign-off's figures (``--release``)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 2.2
+   * - setup slack (ps)
+     - +7.5
+     - +6.3
+   * - hold slack (ps)
+     - +7.7
+     - +6.0
+   * - power at the TT workload (mW)
+     - 99.77
+     - 117.51
+   * - synthesized cells
+     - 36,207
+     - 36,253
+   * - cell area (um2)
+     - 5,950.8
+     - 6,038.1
+   * - wire (um)
+     - 353,730
+     - 344,070
+
+The four over-limit clock pins of 1.3 all hang on one leaf: ICG copy
+``u_record_table.g_record[2].u_lookup_gate.u_icg_copy18`` (ICGx5) drives 21
+flops of the record's lookup fields, the farthest about 8 um right and 6 um
+up. OpenSTA at TT with the hand-off SPEF gives the same 61.40 ps at
+``lookup_q[43]/CLK``; with the copy swapped for ICGx6p67DC on the same
+wires the worst sink of the leaf is 53.4 ps, and 50.8 ps with ICGx8DC.
+
+The drop of 2.2 peaks at ``clock_tree_clk_3``, a BUFx24 at (167.3, 111.0) um
+in the row that ends 2 um short of the column of weight tables 6 and 7
+(x from 171.7 um), level with the gap between the two macros. The rail of
+that row segment is fed from the west only, and the voltage falls along it
+to the buffer.
+
+Both misses stand in ``signoff/pending``. Their fix is an ECO on the routed
+databases (the leaf's clock gate made larger, the buffer moved into the
+channel), which this run did not write.
+
+The ``record`` check compares the figures with ``runs/signoff.csv``, whose
+rows of ``itp`` and ``itp_1ghz`` were written by 1.0 and 2.0. The bench's
+workload run now takes 204 and 180 cycles more. Every ring frame is two
+symbols longer, and the run ends with ten register reads behind the
+background frames, which alone adds about 20 ring cycles. The targets'
+``--record`` rewrites the rows.

@@ -449,3 +449,18 @@ marker count.
      - 0
      - 5,918.2 and 6,079.0 (routed)
      - r26_releases_1_2_and_2_1
+   * - r27
+     - cd46673 and 53e2904 (layouts), 0cf9639 (sign-off)
+     - 14
+     - releases 1.3 and 2.2 from RTL with the mended ring hop, from an
+       empty build; views and step tables committed; ``--release`` SIGNOFF
+       FAIL with 28 passed each: clock slew at TT of 1.3 (61.4 ps on 4
+       pins), IR drop of 2.2 on VDD (3.33%), and the record of the bench's
+       cycles
+     - +7.5 and +6.3 (sign-off)
+     - 0.0
+     - +7.7 and +6.0 (sign-off)
+     - 0
+     - 0
+     - 5,950.8 and 6,038.1 (routed)
+     - r27_releases_1_3_and_2_2

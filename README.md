@@ -68,6 +68,23 @@ pin order equal 1.1's byte for byte, and 2.2's abstract equals 2.1's. The
 views and step tables of both are committed in `handoff/` and
 `handoff/1ghz/` (`runs/r27_releases_1_3_and_2_2.rst`).
 
+`signoff run --release` at 0cf9639 gave **SIGNOFF FAIL** for both, with 28
+checks passed each. Sign-off's own figures: setup +7.5 ps and hold +7.7 ps
+(1.3), +6.3 ps and +6.0 ps (2.2), power 99.77 mW and 117.51 mW at the TT
+workload. Three checks failed:
+
+- `clocks` of 1.3: the clock slew at TT is 61.4 ps against 60 ps on 4 of
+  7,199 clock pins, on one 21-sink leaf of a record's clock gate.
+- `ir` of 2.2: the drop on VDD is 3.33% (23.3 mV) against 2%, at one BUFx24
+  of the clock tree placed at the end of a row beside a macro column (2.0
+  had 1.22%).
+- `record` of both: the bench's workload run now takes 4,337 and 4,490
+  cycles, against the 4,133 and 4,310 recorded for 1.1 and 2.0. The sign-off
+  targets' `--record` rewrites those rows.
+
+The first two stand in `signoff/pending` with their figures, and their fix
+is an ECO on the routed databases, not yet written.
+
 **Releases 1.0 to 2.1: SIGNOFF PASS**, each at its commit. Release 1.0 was
 signed off by `make signoff` in two clean clones (run r18) and again in a
 third (r19, 29 checks passed, byte-identical hand-off views), and under
@@ -151,6 +168,11 @@ Closed:
 
 Open:
 
+- Sign-off of releases 1.3 and 2.2 (see Status): the clock slew of 1.3 at
+  TT and the IR drop of 2.2 on VDD need an ECO on the routed databases, and
+  `runs/signoff.csv` needs the rows that the targets' `--record` writes;
+  then `make signoff`, `make 1ghz-signoff` and `signoff run --release` again.
+  The rows of `signoff/pending` hold the two misses meanwhile.
 - Mutant survivors, each argued in `doc/verification.rst`: in the main draw
   (run r27, as in 1.0, 1.1 and the grade), `cfg_ack` stuck at 1 in the configuration
   handshake's armed state (it moves only the first rise of `req_ready` after

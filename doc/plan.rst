@@ -825,15 +825,14 @@ refinement stays as in r23.
 Releases 1.3 and 2.2
 --------------------
 
-Releases 1.3 (850 MHz) and 2.2 (1 GHz) mend the ring hop, which served a
-frame that a ring reset had cut. A hop could not tell a cut frame from a
-whole one: the idle symbol equalled a data byte of 0, and data bytes could
-have bit 7 set. A write whose header had passed the previous hop before that
-hop's reset was completed by the idle symbols of the reset hop and wrote 0
-to CONTROL, and after a hop's own reset a data byte of a passing frame could
-be taken as a header.
+Releases 1.3 (850 MHz) and 2.2 (1 GHz) carry a ring frame format in which a
+hop can tell a frame cut by a ring reset from a whole one, so that a cut
+frame is lost at every hop and changes no register. A reset hop sends the
+idle symbol, and after its own reset a hop must find the next header among
+the symbols of passing frames, so neither an idle symbol nor a data symbol
+may look like a part of a frame that it is not.
 
-- Every symbol now carries its class in bits 7:6: header, body (six payload
+- Every symbol carries its class in bits 7:6: header, body (six payload
   bits) or gap. A frame is a header and seven body symbols, with a six-bit
   address and the 32 data bits six to a symbol. A gap or a header inside a
   frame ends it, and the frame is lost at this hop and every later one. A

@@ -2072,7 +2072,7 @@ package itp_bench_pkg;
 
     // A read that a hop two ahead has served passes this hop while its reset drops the header and
     // the address. The data symbols taken after the release carry the bytes C0 00 01 00 as body
-    // symbols, which in the old six-symbol format would have been a write of 01 to CONTROL.
+    // symbols (0x40 0x40 0x41 0x40), and none of them may start or complete a frame.
     task own_reset_served_read(int low_edges);
       bit [7:0] frame[8];
       bit [7:0] strays[$];

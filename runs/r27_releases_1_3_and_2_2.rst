@@ -212,3 +212,37 @@ workload run now takes 204 and 180 cycles more. Every ring frame is two
 symbols longer, and the run ends with ten register reads behind the
 background frames, which alone adds about 20 ring cycles. The targets'
 ``--record`` rewrites the rows.
+
+The targets
+~~~~~~~~~~~
+
+``make signoff`` and ``make 1ghz-signoff`` found every stage and view up to
+date, ran the model check and compared the step tables and the abstract,
+then ran ``signoff run --record`` and the own checks.
+
+- The model check passed every comparison of both releases (172 result
+  lines of 1.3 and 174 of 2.2, none failed), and the measured step tables
+  equal the committed ones. Largest differences: at grid points 0.03 ps
+  (1.3) and 0.01 ps (2.2); between points outside the step segments 1.03 ps
+  and 1.98 ps (hold requirement, 2.2 at FF in shift); in step segments
+  5.45 ps against a bar of 7.48 ps (``ring_out[5]`` of 1.3 at FF, step
+  10.96 ps) and 4.66 ps against 6.71 ps (``ring_out[7]`` of 2.2 at FF, step
+  9.42 ps). Every line is in ``runs/r27_model_check.txt``. The block
+  sessions took 1,554 to about 3,600 s each, one thread each, beside the
+  other runs.
+- The abstracts' outline and 199 signal pins equal ``handoff/itp.lef``.
+- ``make signoff``: SIGNOFF FAIL itp, 28 passed, failed: clocks (the same
+  four pins), ``record`` not judged since it records; own checks 5 passed,
+  0 failed. ``clk`` insertion at SS 321.7 ps and skew 79.8 ps (TT 255.0 and
+  64.9 ps, FF 216.3 and 57.2 ps), ``ring_clk`` 141.2 and 15.4 ps at SS;
+  SLVT 0.00%; floorplan check, four-state reset check and scan shift on the
+  final netlist pass. The skew at SS is 0.2 ps inside its bar.
+- ``make 1ghz-signoff``: SIGNOFF FAIL itp_1ghz, 28 passed, failed: ir (the
+  same drop), ``record`` not judged; own checks 5 passed, 0 failed.
+  ``clk`` insertion at SS 304.5 ps and skew 58.6 ps (TT 243.4 and 53.1 ps,
+  FF 207.9 and 49.7 ps), ``ring_clk`` 141.2 and 21.1 ps at SS; SLVT
+  1.51% of the cells other than taps, fill and decap.
+- Both targets exited with status 2 (make's for a failed part).
+- The ``--record`` of both targets wrote the rows of ``itp`` and
+  ``itp_1ghz`` in ``runs/signoff.csv``, which are committed with this
+  record.

@@ -79,11 +79,21 @@ workload. Three checks failed:
   of the clock tree placed at the end of a row beside a macro column (2.0
   had 1.22%).
 - `record` of both: the bench's workload run now takes 4,337 and 4,490
-  cycles, against the 4,133 and 4,310 recorded for 1.1 and 2.0. The sign-off
-  targets' `--record` rewrites those rows.
+  cycles, against the 4,133 and 4,310 recorded for 1.0 and 2.0. The sign-off
+  targets' `--record` has since written the new rows into
+  `runs/signoff.csv`.
 
 The first two stand in `signoff/pending` with their figures, and their fix
 is an ECO on the routed databases, not yet written.
+
+`make signoff` and `make 1ghz-signoff` at the same commit end in the same
+two misses, and every other part passes: the model check passed every
+comparison of both releases with the step tables equal to the committed
+ones (largest differences 0.03 ps at grid points, 1.98 ps between points,
+5.45 ps against a bar of 7.48 ps in a step segment, `ring_out[5]` of 1.3 at
+FF), the abstracts' outline and signal pins equal 1.1's, and the own checks
+pass (`runs/r27_model_check.txt`). 1.3's `clk` skew at SS is 79.8 ps
+against 80 ps.
 
 **Releases 1.0 to 2.1: SIGNOFF PASS**, each at its commit. Release 1.0 was
 signed off by `make signoff` in two clean clones (run r18) and again in a
@@ -99,9 +109,10 @@ itp_1ghz (29), the model check passed within its bars (largest differences
 7.31 ps in a step segment), and `--release` gave SIGNOFF PASS with 31 and 30
 passed (`runs/r26_releases_1_2_and_2_1.rst`).
 
-CI (`.ci/run`) on a clean clone of cd46673, with the environment emptied,
-passed 42 checks and failed none, in 48 min at 4 threads while the layouts of
-r27 shared the machine.
+CI (`.ci/run`) on a clean clone of b5ae5b8, with the environment emptied,
+passed 42 checks and failed none, in 30 min at 4 threads while the sign-off
+runs of r27 shared the machine; the later commits change records and
+documents only.
 
 Closed:
 
@@ -169,10 +180,9 @@ Closed:
 Open:
 
 - Sign-off of releases 1.3 and 2.2 (see Status): the clock slew of 1.3 at
-  TT and the IR drop of 2.2 on VDD need an ECO on the routed databases, and
-  `runs/signoff.csv` needs the rows that the targets' `--record` writes;
-  then `make signoff`, `make 1ghz-signoff` and `signoff run --release` again.
-  The rows of `signoff/pending` hold the two misses meanwhile.
+  TT and the IR drop of 2.2 on VDD need an ECO on the routed databases, then
+  new views, `make signoff`, `make 1ghz-signoff` and `signoff run --release`
+  again. The rows of `signoff/pending` hold the two misses meanwhile.
 - Mutant survivors, each argued in `doc/verification.rst`: in the main draw
   (run r27, as in 1.0, 1.1 and the grade), `cfg_ack` stuck at 1 in the configuration
   handshake's armed state (it moves only the first rise of `req_ready` after
@@ -198,11 +208,11 @@ Open:
   and insertion by up to 6.5 ps at SS), with the output driver's transition
   tables and reset arcs that take the synchronizer's clock latency off the
   requirement. 1.2 and 2.1 replace them for the parent.
-- In the load segment of an output that holds its step, the models of 1.2
-  and 2.1 may differ from flat timing by up to 2 ps plus half the step (at
-  most 7.31 ps, `ring_out[5]` of 1.2 at FF), since a table cannot follow the
-  step of OpenSTA's delay calculation; the bar says so, and the parent gets
-  the table (`doc/port_steps.rst`).
+- In the load segment of an output that holds its step, the table models
+  may differ from flat timing by up to 2 ps plus half the step (at most
+  7.48 ps, `ring_out[5]` of 1.3 at FF; 7.31 ps in 1.2), since a table
+  cannot follow the step of OpenSTA's delay calculation; the bar says so,
+  and the parent gets the table (`doc/port_steps.rst`).
 - The models of 1.2 and 2.1 carry both modes in one pair with `scan_en`
   free, so in `shift` some arcs are pessimistic by what that mode does not
   reach (2.1 at SS: `ring_in` setup by up to 174 ps and hold by 62 ps, the

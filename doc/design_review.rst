@@ -232,7 +232,8 @@ build, tests and documents.
        ECO, although the ECO is part of the block.
      - medium
      - ``make signoff`` runs ``make fold-signoff`` after the parts of 1.0,
-       and fails if it fails.
+       and fails if it fails (at 2b0bd44; from 1.3 on the fold is in the
+       RTL and ``make signoff`` builds it from RTL).
      - run r20: ``make fold-signoff`` and the ECO's sign-off under
        ``--release`` in clone r19a
    * - 21
@@ -265,7 +266,8 @@ build, tests and documents.
      - Two patches of ``eco/fold`` ended with lines about backup files.
      - low
      - Both patches written again without them.
-     - ``make fold-source`` in CI
+     - ``make fold-source`` in CI at 2b0bd44; the patches are applied to
+       the tree since 1.3
 
 Review of the 1 GHz grade
 -------------------------

@@ -590,9 +590,9 @@ because an update that sets the eighth recent bit clears the other seven.
 Release 1.1: the address fold
 -----------------------------
 
-Release 1.1 changes the bench and the model through the patches in
-``eco/fold``, which ``make fold-source`` applies to a copy of the tree. The
-model takes every field from the folded address, and the ``mispredict`` run
+Release 1.1 changed the bench and the model through the patches in
+``eco/fold``, which are applied to the tree since release 1.3. The model
+takes every field from the folded address, and the ``mispredict`` run
 starts with the fold cases. For each bit of 45:21 we train two branches that
 differ in that bit alone, each with its own target and in a set of its own
 (sets 64 to 88). We check that they land in ways 0 and 1, then look each one

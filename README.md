@@ -338,5 +338,5 @@ The project's own checks, each seen failing on its bad input:
 | `scripts/reset_pulse.tcl` | least low pulse at `rst_n` and `ring_rst_n` at each corner: Liberty width at the synchronizers' reset pins plus the fall-rise distortion from the pin, with SPEF and derates; every reset load must be a synchronizer | `tests/cases/reset_pulse_unconnected.tcl` (run r23) |
 | `scripts/parent_halo` | distance the parent keeps from each edge by layer and for its cells, from the abstract, the technology LEF and the deck | `tests/cases/parent_halo_pin_outside.sed` (run r23) |
 | `scripts/abutment_drc` | two copies at the west edge (mirrored) and side by side, checked by the platform's deck against each copy alone | `--overlap 2.2` (run r23) |
-| `scripts/port_steps.tcl` | a measurement, not a pass or fail: for each output port, the load bracket (0.005 fF, cut at the model's load axis) at which OpenSTA's delay calculation turns to the zero-C2 form of the port net's pi model, and the step of each of the port's delays and transitions there, at one corner a session; writes the step table that the model check reads (`handoff/1.2/itp_steps_*.txt`, `handoff/1ghz/itp_steps_*.txt`, which `make fold-signoff` and `make 1ghz-signoff` require to equal the measured ones) | a missing SPEF (run r24) |
+| `scripts/port_steps.tcl` | a measurement, not a pass or fail: for each output port, the load bracket (0.005 fF, cut at the model's load axis) at which OpenSTA's delay calculation turns to the zero-C2 form of the port net's pi model, and the step of each of the port's delays and transitions there, at one corner a session; writes the step table that the model check reads (`handoff/itp_steps_*.txt`, `handoff/1ghz/itp_steps_*.txt`, which `make signoff` and `make 1ghz-signoff` require to equal the measured ones) | a missing SPEF (run r24) |
 | `scripts/steps_rst` | a generator, not a pass or fail: writes the step list for the parent (`doc/port_steps.rst`) from the committed step tables, and stops without writing on a missing table or a line it does not understand | a missing step table (seen before the tables were committed: `steps_rst: handoff/1.2/itp_steps_SS.txt does not exist`, status 1, no file written) |

@@ -306,6 +306,18 @@ Routing, fill and supply
   and reroutes the nets whose pins changed, the nets that incremental global
   routing left without wires, and both nets of every marker that the last
   route left.
+- Each measurement also judges the drivers of the clock nets on the
+  extracted block at TT (``flow/eco_cells.tcl``). A driver whose registers'
+  clock pins see more than 56 ps of slew (sign-off allows 60 ps at TT) takes
+  the next size of its own kind, clock gate or buffer, that brings them under
+  56 ps on the present wires. A driver whose rails have no strap via within
+  5.4 um of its centre (the 850 MHz M5 pitch) moves to the nearest free place,
+  within 5 um, where both rails are fed. The next round resizes and moves them
+  ahead of its repair, and their nets join its route. Run r27 left one
+  21-sink ICGx5 leaf of 1.3 at 61.4 ps, and one BUFx24 of 2.2's tree at the
+  end of a 20 um rail segment whose M5 straps stop at a target macro's grid
+  halo, which dropped 3.33% of VDD where the rest of the block stays under
+  1.3%.
 - The ECO route runs on a copy of the block that holds only those nets'
   neighbourhood, 5 um round each. Nets within 2 um of them keep their pins
   and wires, written as FIXED routes, which the router never rips up but

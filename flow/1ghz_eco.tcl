@@ -56,11 +56,21 @@ set round 0
 set start [clock seconds]
 while 1 {
   lassign [measure $round] setup_slack hold_slack violations electrical seconds
-  utl::info FLW 80 [format "round %d: setup %.1f ps, hold %.1f ps, %d routing violations, %d electrical, measured in %d s" \
-    $round $setup_slack $hold_slack $violations $electrical $seconds]
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $violations == 0 && $electrical == 0} break
+  incr seconds [eco_session flow/eco_cells.tcl $round check]
+  set clock_drivers [read_status eco_round${round}_cells.status]
+  utl::info FLW 80 [format "round %d: setup %.1f ps, hold %.1f ps, %d routing violations, %d electrical, %d clock drivers to mend, measured in %d s" \
+    $round $setup_slack $hold_slack $violations $electrical $clock_drivers $seconds]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $violations == 0 && $electrical == 0 && $clock_drivers == 0} break
   if {$round >= $eco_rounds} break
   incr round
+  # Clock drivers that break flow/eco_cells.tcl's slew or supply rule are
+  # resized or moved first, and their nets join this round's route.
+  set cells_nets ""
+  set cells_seconds 0
+  if {$clock_drivers > 0} {
+    set cells_seconds [eco_session flow/eco_cells.tcl $round fix]
+    set cells_nets [read_status eco_round${round}_cells.nets]
+  }
   set repair_seconds [eco_session flow/eco_repair.tcl $round]
   # The shift session counts as round 100 more, so that its delay cells get
   # names of their own. It reads this round's parasitics and markers, and
@@ -74,6 +84,12 @@ while 1 {
   incr repair_seconds [eco_session flow/eco_repair.tcl $shift_round shift]
   set ::env(FLOW_SDC) $func_sdc
   file copy -force [report_file eco_round$shift_round.nets] [report_file eco_round$round.nets]
+  incr repair_seconds $cells_seconds
+  if {$cells_nets ne ""} {
+    set handle [open [report_file eco_round$round.nets] a]
+    puts $handle $cells_nets
+    close $handle
+  }
   if {[read_status eco_round$round.nets] eq ""} {
     utl::info FLW 98 "round $round left every wire as it was"
     continue
@@ -88,6 +104,9 @@ while 1 {
   }
   incr route_seconds [eco_session flow/eco_route.tcl $round merge]
   utl::info FLW 82 [format "round %d: repair took %d s, routing %d s" $round $repair_seconds $route_seconds]
+}
+if {$clock_drivers > 0} {
+  utl::warn FLW 203 "$clock_drivers clock drivers still break the slew or supply rule after round $round"
 }
 utl::info FLW 79 [format "ECO stage took %d s" [expr {[clock seconds] - $start}]]
 file copy -force [report_file eco_round$round.spef] [report_file eco.spef]

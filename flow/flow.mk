@@ -105,7 +105,7 @@ $(eval $(call openroad_stage,6_1_groute,5_cts,route))
 $(eval $(call openroad_stage,6_2_route,6_1_groute,detail_route))
 # A grade may run an ECO driver of its own in place of flow/eco.tcl.
 FLOW_ECO ?= eco
-$(eval $(call openroad_stage,6_3_eco,6_2_route,$(FLOW_ECO),flow/eco_measure.tcl flow/eco_markers.tcl flow/eco_repair.tcl flow/eco_route.tcl))
+$(eval $(call openroad_stage,6_3_eco,6_2_route,$(FLOW_ECO),flow/eco_measure.tcl flow/eco_markers.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_cells.tcl))
 
 # FILL AND FINAL VIEWS
 $(FLOW_DIR)/6_final.key: $(FLOW_DIR)/6_3_eco.odb flow-key-force

@@ -547,8 +547,8 @@ Release 2.0 was read for what its verification and hand-off leave out.
        not the clock pins' slew at TT or where a clock driver draws its
        supply. Run r27 left one 21-sink ICGx5 leaf of 1.3 at 61.4 ps against
        sign-off's 60 ps at TT, and one BUFx24 of 2.2's tree at the end of a
-       20 um rail segment whose M5 straps stop at a target macro's grid halo,
-       which dropped 3.33% of VDD against 2%.
+       20 um rail segment whose M5 straps stop 2.5 um above a target-cache
+       column, which dropped 3.33% of VDD against 2%.
      - high
      - Each ECO measurement judges every clock net's driver on the extracted
        block (``flow/eco_cells.tcl``): the registers' clock pins at most
@@ -558,5 +558,6 @@ Release 2.0 was read for what its verification and hand-off leave out.
      - Run r28: on r27's final databases the rule finds exactly those two
        drivers and no other; the ECO of 1.3 takes the gate to ICGx6p67DC
        (43.9 ps after routing) and the ECO of 2.2 moves the buffer 2.43 um
-       north to rails fed within 1.12 um; sign-off results in
-       ``runs/r28_clock_driver_eco.rst``
+       north to rails fed within 1.12 um. ``signoff run --release`` then
+       passes both: clock slew at TT 47.4 ps (1.3), IR drop 1.38% on VSS and
+       1.22% on VDD (2.2) (``runs/r28_clock_driver_eco.rst``)

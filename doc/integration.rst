@@ -939,7 +939,7 @@ The step table of each release and corner (``itp_steps_*.txt`` beside the
 models) gives every output's step load, as a bracket of 0.005 fF, and the
 step of each of its delays and transitions (rise and fall, late and early).
 ``scripts/port_steps.tcl`` measured those of 1.3 and 2.2 on the final
-databases and SPEFs of run r27, as it measured those of 1.2 and 2.1 in run
+databases and SPEFs of run r28, as it measured those of 1.2 and 2.1 in run
 r26. The document Output steps of releases 1.3 and 2.2
 (``doc/port_steps.rst``, generated from the committed tables)
 lists, for each port, corner and release, the step load, the load segment
@@ -1171,11 +1171,12 @@ Releases 1.3 (850 MHz) and 2.2 (1 GHz) change the frame format of the
 register ring, so that a frame cut by a ring reset anywhere upstream is lost
 instead of being served. Both are built again from RTL, 1.3 with the stages
 and settings of 1.0 and 2.2 with those of 2.0, in 1.1's outline, pin
-positions and pin order (run r27). Their views are in ``handoff/`` and
-``handoff/1ghz/``. 1.3's abstract and pin order equal 1.1's byte for byte,
-and 2.2's abstract equals 2.1's. The timing models and step tables are new,
-from the new layouts. Whether sign-off has passed them is in the README
-(Status).
+positions and pin order (run r27), and their ECO stage mends the clock
+drivers that r27 left over sign-off's clock slew and IR drop limits (run
+r28). Their views are in ``handoff/`` and ``handoff/1ghz/``. 1.3's abstract
+and pin order equal 1.1's byte for byte, and 2.2's abstract equals 2.1's.
+The timing models and step tables are new, from the new layouts. Both are
+signed off at 8166322 (run r28; Releases).
 
 What the parent sees change:
 

@@ -59,6 +59,25 @@ release build and the worst paths.
        ``runs/r24_releases_1_2_and_2_1.rst``, with the model check missed)
      - 2.0's layout with the same kind of models (``handoff/1ghz/``, written
        at a92d74a) and step tables (``handoff/1ghz/itp_steps_*.txt``)
+   * - 1.3
+     - 8166322
+     - 2026-12-25
+     - ``make signoff``
+     - ``runs/r28_clock_driver_eco.rst`` (layouts built from RTL in
+       ``runs/r27_releases_1_3_and_2_2.rst``)
+     - the register ring's frame format mended, so that a frame cut by a
+       ring reset is lost at every hop; the fold of 1.1 in the RTL; built
+       from RTL with 1.0's stages and settings and an ECO stage that also
+       mends clock drivers; views in ``handoff/``, abstract and pin order
+       those of 1.1
+   * - 2.2
+     - 8166322
+     - 2026-12-25
+     - ``make 1ghz-signoff``
+     - ``runs/r28_clock_driver_eco.rst`` (layouts built from RTL in
+       ``runs/r27_releases_1_3_and_2_2.rst``)
+     - the same RTL as 1.3 at 1,000 ps, with 2.0's stages and settings and
+       the same ECO stage; views in ``handoff/1ghz/``, abstract that of 2.1
 
 1.2 and 2.1 are signed off by ``signoff`` (SIGNOFF PASS in ``make signoff``
 and ``make 1ghz-signoff`` and under ``--release``) at 2b0bd44, where the
@@ -68,6 +87,9 @@ are those of d912e41; the commit adds the step tables.
 
 Releases 1.3 and 2.2 mend the register ring (the frame format of the
 interface, Register ring) and are built from RTL by ``make signoff`` and
-``make 1ghz-signoff``. They are not released: their views are committed at
-0cf9639 from the layouts of run r27, and sign-off still misses the clock
-slew of 1.3 and the IR drop of 2.2 (``runs/r27_releases_1_3_and_2_2.rst``).
+``make 1ghz-signoff``. Run r27 built their layouts, and sign-off missed the
+clock slew of 1.3 and the IR drop of 2.2 there. Run r28 mended both in the
+ECO stage, and at 8166322 both are signed off: SIGNOFF PASS under
+``--release`` (30 passed each) and in the two targets. Releases 1.0 to 2.1
+build at their own commits, since the tree's RTL has changed (README,
+Releases).

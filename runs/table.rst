@@ -464,3 +464,17 @@ marker count.
      - 0
      - 5,950.8 and 6,038.1 (routed)
      - r27_releases_1_3_and_2_2
+   * - r28
+     - 158aabf (ECO stages), 8166322 (sign-off)
+     - 14
+     - the ECO stage judges every clock driver's slew at TT and rail feed;
+       on r27's routed databases it takes 1.3's leaf gate to ICGx6p67DC and
+       moves a BUFx24 of 2.2 to fed rails; views and step tables committed;
+       ``--release`` SIGNOFF PASS (itp 30, itp_1ghz 30 passed)
+     - +7.5 and +7.9 (sign-off)
+     - 0.0
+     - +7.7 and +6.4 (sign-off)
+     - 0
+     - 0
+     - 5,951.2 and 6,038.1 (routed)
+     - r28_clock_driver_eco

@@ -8,15 +8,15 @@ mispredicted and low-margin ones train the weights, and a squash removes wrong-p
 predictions and restores the path history exactly. A register ring carries the
 configuration and event counters. The block is one flat level in ASAP7, in two
 speed grades of one outline and pin order: 850 MHz (1,176 ps, releases 1.0 to
-1.3) and 1 GHz (1,000 ps, releases 2.0 to 2.2). The tree holds the RTL of
-releases 1.3 and 2.2, which mend the register ring so that a frame cut by a
-ring reset is lost instead of being served. Their layouts are built from RTL
-(run r27) and their sign-off is open. Releases 1.0 to 2.1 are signed off and
-build at their commits (see Releases).
+1.3) and 1 GHz (1,000 ps, releases 2.0 to 2.2). The tree holds releases
+1.3 and 2.2, which mend the register ring so that a frame cut by a ring
+reset is lost instead of being served; both are built from RTL and signed
+off at 8166322 (run r28). Releases 1.0 to 2.1 are signed off and build at
+their commits (see Releases).
 
 ![itp 1.3, routed, without fill](runs/layout_1_3.png)
 
-Release 1.3 as routed in run r27, without filler cells, drawn by
+Release 1.3 as routed in run r28, without filler cells, drawn by
 `scripts/layout_picture.py` from the final DEF: weight-table macros in blue,
 standard cells in green, the clock tree in red and signal wiring in grey.
 Five weight-table columns stand against the north edge (the fifth in the
@@ -40,6 +40,8 @@ RTL holds the fold and the mended ring hop, and `make signoff` and `make
 | 2.0 | 35c3406 | the 1 GHz grade: 1.1's RTL built from RTL to GDS at 1,000 ps in 1.1's outline, pins and pin order (`make 1ghz-signoff`, run r22) |
 | 1.2 | 2b0bd44 | 1.1's layout with timing models over the parent's transitions and loads, both modes, and the output step tables (`make fold-signoff`, run r26; the models as written at eb512b6) |
 | 2.1 | 2b0bd44 | 2.0's layout with the same kind of models and step tables (`make 1ghz-signoff`, run r26; the models as written at a92d74a) |
+| 1.3 | 8166322 | the register ring's frame format mended and the fold of 1.1 in the RTL, built from RTL with 1.0's stages (`make signoff`, runs r27 and r28) |
+| 2.2 | 8166322 | the same RTL at 1,000 ps with 2.0's stages (`make 1ghz-signoff`, runs r27 and r28) |
 
 Release 1.0 read only `req_pc[20:2]`, so two branches 2 MB apart aliased.
 Release 1.1 XORs bits 45:21 onto bits 20:9 ahead of the request register, by
@@ -54,46 +56,46 @@ follow it.
 
 ## Status
 
-**Releases 1.3 and 2.2: not signed off.** The tree holds their RTL: the
-fold of 1.1 and the mended ring hop, whose symbols carry their class in bits
-7:6 so that a hop drops a frame that a ring reset has cut (plan, Releases
-1.3 and 2.2). The bench and the hop's unit test pass with the new format,
-and the ring run's cut frames fail on the RTL before the mend. Run r27 built
-both layouts from RTL with the stages and settings of 1.0 (1.3) and of 2.0
-(2.2), from an empty build. Their ECO stages ended with setup +7.5 ps and
-hold +7.7 ps (1.3, one round, 9 delay cells) and +6.3 ps and +5.7 ps (2.2,
-two rounds), with 0 routing violations and 0 electrical, in the stage's own
-extraction at SS and FF. Both floorplans start at 50.1%. 1.3's abstract and
-pin order equal 1.1's byte for byte, and 2.2's abstract equals 2.1's. The
-views and step tables of both are committed in `handoff/` and
-`handoff/1ghz/` (`runs/r27_releases_1_3_and_2_2.rst`).
+**Releases 1.3 and 2.2: SIGNOFF PASS** at 8166322 (run r28). The tree
+holds their RTL: the fold of 1.1 and the mended ring hop, whose symbols
+carry their class in bits 7:6 so that a hop drops a frame that a ring reset
+has cut (plan, Releases 1.3 and 2.2). The bench and the hop's unit test pass
+with the new format, and the ring run's cut frames fail on the RTL before
+the mend. Run r27 built both layouts from RTL with the stages and settings
+of 1.0 (1.3) and of 2.0 (2.2), from an empty build, and sign-off missed two
+limits there: the clock slew at TT of 1.3 (61.4 ps against 60 ps, on one
+21-sink leaf of an ICGx5 clock gate) and the IR drop of 2.2 on VDD (3.33%
+against 2%, at a BUFx24 of the tree at the end of a rail segment with no
+strap feed). Run r28 added both to the ECO stage (`flow/eco_cells.tcl`,
+review row 44): a clock driver whose registers see more than 56 ps at TT
+takes the next size of its kind, and one whose rails are not fed within
+5.4 um moves to a place where they are. On r27's databases this rule finds
+those two drivers and no other. The ECO stages ran again on r27's routed
+databases: 1.3's gate became ICGx6p67DC, 2.2's buffer moved 2.43 um north,
+and the stages ended at setup +7.5 ps and hold +7.7 ps (1.3) and +7.9 ps and
++6.4 ps (2.2), with 0 routing violations and 0 electrical, in two rounds
+each. Abstracts and pin order are unchanged byte for byte; the models, mode
+SDCs and step tables are new and committed
+(`runs/r28_clock_driver_eco.rst`).
 
-`signoff run --release` at 0cf9639 gave **SIGNOFF FAIL** for both, with 28
-checks passed each. Sign-off's own figures: setup +7.5 ps and hold +7.7 ps
-(1.3), +6.3 ps and +6.0 ps (2.2), power 99.77 mW and 117.51 mW at the TT
-workload. Three checks failed:
+`signoff run --release` at 8166322 gave **SIGNOFF PASS** for `itp` and
+`itp_1ghz`, 30 checks passed each (frozen, antenna, levels and faults not
+applicable). Sign-off's own figures: setup +7.5 ps and hold +7.7 ps (1.3),
++7.9 ps and +6.4 ps (2.2); worst clock-pin slew at TT 47.4 and 47.7 ps; IR
+drop 1.79% (VSS) and 1.38% (VSS); power 99.77 mW and 117.51 mW at the TT
+workload.
 
-- `clocks` of 1.3: the clock slew at TT is 61.4 ps against 60 ps on 4 of
-  7,199 clock pins, on one 21-sink leaf of a record's clock gate.
-- `ir` of 2.2: the drop on VDD is 3.33% (23.3 mV) against 2%, at one BUFx24
-  of the clock tree placed at the end of a row beside a macro column (2.0
-  had 1.22%).
-- `record` of both: the bench's workload run now takes 4,337 and 4,490
-  cycles, against the 4,133 and 4,310 recorded for 1.0 and 2.0. The sign-off
-  targets' `--record` has since written the new rows into
-  `runs/signoff.csv`.
-
-The first two stand in `signoff/pending` with their figures, and their fix
-is an ECO on the routed databases, not yet written.
-
-`make signoff` and `make 1ghz-signoff` at the same commit end in the same
-two misses, and every other part passes: the model check passed every
-comparison of both releases with the step tables equal to the committed
-ones (largest differences 0.03 ps at grid points, 1.98 ps between points,
-5.45 ps against a bar of 7.48 ps in a step segment, `ring_out[5]` of 1.3 at
-FF), the abstracts' outline and signal pins equal 1.1's, and the own checks
-pass (`runs/r27_model_check.txt`). 1.3's `clk` skew at SS is 79.8 ps
-against 80 ps.
+`make signoff` and `make 1ghz-signoff` in the same clone gave SIGNOFF PASS
+with 29 checks passed each (`record` not judged while it records), and
+every other part passed: the model check passed all 171 result lines of
+each release, with the measured step tables equal to the committed ones
+(largest differences 0.31 ps at grid points, 1.98 ps between points, 5.45
+ps against a bar of 7.48 ps in a step segment, `ring_out[5]` of 1.3 at FF;
+`runs/r28_model_check.txt`); the abstracts' outline and signal pins equal
+1.1's; the own checks passed 5 of 5 each. `clk` at SS: insertion 321.8 ps
+and skew 79.8 ps (1.3), 303.6 ps and 56.5 ps (2.2); SLVT 0.00% and 1.51%.
+The targets' `--record` rewrote the rows of `itp` and `itp_1ghz` in
+`runs/signoff.csv`.
 
 **Releases 1.0 to 2.1: SIGNOFF PASS**, each at its commit. Release 1.0 was
 signed off by `make signoff` in two clean clones (run r18) and again in a
@@ -109,9 +111,9 @@ itp_1ghz (29), the model check passed within its bars (largest differences
 7.31 ps in a step segment), and `--release` gave SIGNOFF PASS with 31 and 30
 passed (`runs/r26_releases_1_2_and_2_1.rst`).
 
-CI (`.ci/run`) on a clean clone of b5ae5b8, with the environment emptied,
-passed 42 checks and failed none, in 30 min at 4 threads while the sign-off
-runs of r27 shared the machine; the later commits change records and
+CI (`.ci/run`) on a clean clone of 8166322, with the environment emptied,
+passed 42 checks and failed none, in 38 min at 4 threads while the sign-off
+runs of r28 shared the machine; the later commits change records and
 documents only.
 
 Closed:
@@ -170,6 +172,11 @@ Closed:
 - The worst setup and hold paths of each mode at SS and FF
   (`runs/r19_worst_paths.txt`), and three further DRC draws on 1.0's GDS
   (r19).
+- Releases 1.3 and 2.2 signed off by `signoff` under `--release` and in
+  `make signoff` and `make 1ghz-signoff` at 8166322 (run r28), after the ECO
+  stage gained the clock-driver rule for slew at TT and rail feed (review row
+  44), which finds on r27's databases exactly the two drivers that sign-off
+  failed there.
 - The 1 GHz grade (release 2.0): the plan's grade section, reviewed before
   its first full run (review rows 25 to 31), the path classes read after
   placement and fixed at their cause (table order of the floorplan, no RVT in
@@ -179,10 +186,17 @@ Closed:
 
 Open:
 
-- Sign-off of releases 1.3 and 2.2 (see Status): the clock slew of 1.3 at
-  TT and the IR drop of 2.2 on VDD need an ECO on the routed databases, then
-  new views, `make signoff`, `make 1ghz-signoff` and `signoff run --release`
-  again. The rows of `signoff/pending` hold the two misses meanwhile.
+- The grid leaves some rail segments without a strap feed: in the 1 GHz
+  grade the M5 straps stop 2.5 um above the target-cache columns, so rails
+  in that band run up to 20 um from their last via. The ECO stage judges
+  only clock drivers there; other cells on such a segment are not judged,
+  and r27's drop map showed them drawing 2.5 uW on the worst segment. The
+  grid itself is unchanged.
+- The ECO stage's clock-driver check was seen failing by hand on r27's final
+  databases (it names the two drivers that sign-off failed); CI builds no
+  routed block, so no CI case runs it.
+- 1.3's `clk` skew at SS is 79.8 ps against the own check's 80 ps (runs r27 and
+  r28), within its bar by 0.2 ps.
 - Mutant survivors, each argued in `doc/verification.rst`: in the main draw
   (run r27, as in 1.0, 1.1 and the grade), `cfg_ack` stuck at 1 in the configuration
   handshake's armed state (it moves only the first rise of `req_ready` after
@@ -279,7 +293,7 @@ a cell names another run.
 - `doc/verification.rst`: the testbench, its runs and the reference model.
 - `doc/releases.rst`: the release list, with each release's commit and run.
 - `eco/fold/`: the patches of release 1.1 to the specification, RTL, model and benches.
-- `runs/layout_2_2.png` and `runs/layout_1ghz.png`: the routed 1 GHz grade of releases 2.2 (run r27) and 2.0 (run r22) without fill, drawn like the picture above.
+- `runs/layout_2_2.png` and `runs/layout_1ghz.png`: the routed 1 GHz grade of releases 2.2 (run r28) and 2.0 (run r22) without fill, drawn like the picture above.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
@@ -313,8 +327,9 @@ as signed off.
 A stage is redone when the content of its inputs changes. `THREADS` (default
 8, for example `make signoff THREADS=6`) sets the threads of each OpenROAD
 stage and of `signoff run`; results repeat at a fixed thread count. Run r27
-built 1.3's layout with `THREADS=6` and 2.2's with `THREADS=8`, and a
-rebuild that is to match it byte for byte uses the same counts.
+built 1.3's layout with `THREADS=6` and 2.2's with `THREADS=8`, and run r28
+ran their ECO stages again at the same counts; a rebuild that is to match
+them byte for byte uses those counts.
 
 `make ci` runs the function group of `signoff` (lock, design, bench, coverage,
 mutants) beside the flow through placement, which stops on an unconstrained
@@ -339,4 +354,5 @@ The project's own checks, each seen failing on its bad input:
 | `scripts/parent_halo` | distance the parent keeps from each edge by layer and for its cells, from the abstract, the technology LEF and the deck | `tests/cases/parent_halo_pin_outside.sed` (run r23) |
 | `scripts/abutment_drc` | two copies at the west edge (mirrored) and side by side, checked by the platform's deck against each copy alone | `--overlap 2.2` (run r23) |
 | `scripts/port_steps.tcl` | a measurement, not a pass or fail: for each output port, the load bracket (0.005 fF, cut at the model's load axis) at which OpenSTA's delay calculation turns to the zero-C2 form of the port net's pi model, and the step of each of the port's delays and transitions there, at one corner a session; writes the step table that the model check reads (`handoff/itp_steps_*.txt`, `handoff/1ghz/itp_steps_*.txt`, which `make signoff` and `make 1ghz-signoff` require to equal the measured ones) | a missing SPEF (run r24) |
+| `flow/eco_cells.tcl` (`ECO_STEP=check`) | part of the ECO stage: every clock net's driver on the extracted block at TT, the worst slew at its registers' clock pins against 56 ps and the distance from its centre to the nearest strap via on each of its rails against 5.4 um; the stage's `fix` step resizes or moves each driver it names | r27's final databases of 1.3 and 2.2 with their hand-off SPEFs (`ECO_CELLS_DATABASE`, `ECO_CELLS_SPEF`): one driver each, the ICGx5 at 61.4 ps and the BUFx24 18.93 um from a feed (run r28) |
 | `scripts/steps_rst` | a generator, not a pass or fail: writes the step list for the parent (`doc/port_steps.rst`) from the committed step tables, and stops without writing on a missing table or a line it does not understand | a missing step table (seen before the tables were committed: `steps_rst: handoff/1.2/itp_steps_SS.txt does not exist`, status 1, no file written) |

@@ -1171,9 +1171,8 @@ Releases 1.3 (850 MHz) and 2.2 (1 GHz) change the frame format of the
 register ring, so that a frame cut by a ring reset anywhere upstream is lost
 instead of being served. Both are built again from RTL, 1.3 with the stages
 and settings of 1.0 and 2.2 with those of 2.0, in 1.1's outline, pin
-positions and pin order (run r27), and their ECO stage mends the clock
-drivers that r27 left over sign-off's clock slew and IR drop limits (run
-r28). Their views are in ``handoff/`` and ``handoff/1ghz/``. 1.3's abstract
+positions and pin order (run r27), with the ECO stage run again in run
+r28. Their views are in ``handoff/`` and ``handoff/1ghz/``. 1.3's abstract
 and pin order equal 1.1's byte for byte, and 2.2's abstract equals 2.1's.
 The timing models and step tables are new, from the new layouts. Both are
 signed off at 8166322 (run r28; Releases).

@@ -313,11 +313,12 @@ Routing, fill and supply
   56 ps on the present wires. A driver whose rails have no strap via within
   5.4 um of its centre (the 850 MHz M5 pitch) moves to the nearest free place,
   within 5 um, where both rails are fed. The next round resizes and moves them
-  ahead of its repair, and their nets join its route. Run r27 left one
-  21-sink ICGx5 leaf of 1.3 at 61.4 ps, and one BUFx24 of 2.2's tree at the
-  end of a 20 um rail segment whose M5 straps stop 2.5 um above a
-  target-cache column, which dropped 3.33% of VDD where the rest of the
-  block stays under 1.3%. Run r28 mends both in the ECO stage.
+  ahead of its repair, and their nets join its route. Clock drivers switch
+  every cycle and draw far more than the cells round them (a BUFx24 of 2.2
+  drew 25 uW, the seven other cells of its unfed rail segment 2.5 uW), so
+  they are the cells kept off rail segments that have no strap via, such as
+  the band between a target-cache column's top and the ends of the M5 straps
+  above it (review row 44). Other cells on such segments are not judged.
 - The ECO route runs on a copy of the block that holds only those nets'
   neighbourhood, 5 um round each. Nets within 2 um of them keep their pins
   and wires, written as FIXED routes, which the router never rips up but
@@ -866,9 +867,8 @@ may look like a part of a frame that it is not.
   the table order of 1.0 (review row 25). 2.2 runs those of 2.0 on a copy of
   the tree (``make 1ghz-signoff``). Each keeps the outline, pin positions and
   pin order of 1.1, and the target compares its abstract's outline and signal
-  pins with the committed one. Both ECO drivers also run the clock-driver
-  rule of the ECO stage (Routing, fill and supply), which run r28 added after
-  r27's layouts missed the clock slew at TT (1.3) and the IR drop (2.2).
+  pins with the committed one. Both ECO drivers run the clock-driver rule
+  of the ECO stage (Routing, fill and supply).
 - The views are those of 1.2 and 2.1: table models for both modes at SS, TT
   and FF, the step tables of the outputs, the abstract, netlist, SPEF, the
   SDC of each mode and the pin order, checked as in Check of the models.

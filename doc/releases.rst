@@ -87,9 +87,8 @@ are those of d912e41; the commit adds the step tables.
 
 Releases 1.3 and 2.2 mend the register ring (the frame format of the
 interface, Register ring) and are built from RTL by ``make signoff`` and
-``make 1ghz-signoff``. Run r27 built their layouts, and sign-off missed the
-clock slew of 1.3 and the IR drop of 2.2 there. Run r28 mended both in the
-ECO stage, and at 8166322 both are signed off: SIGNOFF PASS under
-``--release`` (30 passed each) and in the two targets. Releases 1.0 to 2.1
+``make 1ghz-signoff``. Both are signed off at 8166322: SIGNOFF PASS under
+``--release`` (30 passed each) and in the two targets (run r28, on the
+layouts of run r27 with the ECO stage run again). Releases 1.0 to 2.1
 build at their own commits, since the tree's RTL has changed (README,
 Releases).

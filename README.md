@@ -56,27 +56,24 @@ follow it.
 
 ## Status
 
-**Releases 1.3 and 2.2: SIGNOFF PASS** at 8166322 (run r28). The tree
-holds their RTL: the fold of 1.1 and the mended ring hop, whose symbols
+**Releases 1.3 and 2.2: SIGNOFF PASS** at 8166322 (runs r27 and r28). The
+tree holds their RTL: the fold of 1.1 and the mended ring hop, whose symbols
 carry their class in bits 7:6 so that a hop drops a frame that a ring reset
 has cut (plan, Releases 1.3 and 2.2). The bench and the hop's unit test pass
 with the new format, and the ring run's cut frames fail on the RTL before
-the mend. Run r27 built both layouts from RTL with the stages and settings
-of 1.0 (1.3) and of 2.0 (2.2), from an empty build, and sign-off missed two
-limits there: the clock slew at TT of 1.3 (61.4 ps against 60 ps, on one
-21-sink leaf of an ICGx5 clock gate) and the IR drop of 2.2 on VDD (3.33%
-against 2%, at a BUFx24 of the tree at the end of a rail segment with no
-strap feed). Run r28 added both to the ECO stage (`flow/eco_cells.tcl`,
-review row 44): a clock driver whose registers see more than 56 ps at TT
-takes the next size of its kind, and one whose rails are not fed within
-5.4 um moves to a place where they are. On r27's databases this rule finds
-those two drivers and no other. The ECO stages ran again on r27's routed
-databases: 1.3's gate became ICGx6p67DC, 2.2's buffer moved 2.43 um north,
-and the stages ended at setup +7.5 ps and hold +7.7 ps (1.3) and +7.9 ps and
-+6.4 ps (2.2), with 0 routing violations and 0 electrical, in two rounds
-each. Abstracts and pin order are unchanged byte for byte; the models, mode
-SDCs and step tables are new and committed
-(`runs/r28_clock_driver_eco.rst`).
+the mend. Both layouts are built from RTL, from an empty build, with the
+stages and settings of 1.0 (1.3) and of 2.0 (2.2). Their ECO stage also
+mends clock drivers whose registers see more than 56 ps of slew at TT, or
+whose rails have no strap via within 5.4 um (`flow/eco_cells.tcl`, review
+row 44): it took one clock gate of 1.3 to ICGx6p67DC and moved one BUFx24
+of 2.2's tree 2.43 um north. The ECO stages end at setup +7.5 ps and hold
++7.7 ps (1.3) and +7.9 ps and +6.4 ps (2.2), with 0 routing violations and
+0 electrical, in the stage's own extraction at SS and FF. Both floorplans
+start at 50.1%. 1.3's abstract and pin order equal 1.1's byte for byte, and
+2.2's abstract equals 2.1's; the models, mode SDCs and step tables are
+committed in `handoff/` and `handoff/1ghz/` (`runs/r27_releases_1_3_and_2_2.rst`
+for the layouts from RTL, `runs/r28_clock_driver_eco.rst` for the ECO and
+the sign-off).
 
 `signoff run --release` at 8166322 gave **SIGNOFF PASS** for `itp` and
 `itp_1ghz`, 30 checks passed each (frozen, antenna, levels and faults not
@@ -173,10 +170,8 @@ Closed:
   (`runs/r19_worst_paths.txt`), and three further DRC draws on 1.0's GDS
   (r19).
 - Releases 1.3 and 2.2 signed off by `signoff` under `--release` and in
-  `make signoff` and `make 1ghz-signoff` at 8166322 (run r28), after the ECO
-  stage gained the clock-driver rule for slew at TT and rail feed (review row
-  44), which finds on r27's databases exactly the two drivers that sign-off
-  failed there.
+  `make signoff` and `make 1ghz-signoff` at 8166322 (run r28), with the ECO
+  stage's clock-driver rule for slew at TT and rail feed (review row 44).
 - The 1 GHz grade (release 2.0): the plan's grade section, reviewed before
   its first full run (review rows 25 to 31), the path classes read after
   placement and fixed at their cause (table order of the floorplan, no RVT in

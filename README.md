@@ -181,9 +181,11 @@ Closed:
 
 Open:
 
-- The grid leaves some rail segments without a strap feed: in the 1 GHz
-  grade the M5 straps stop 2.5 um above the target-cache columns, so rails
-  in that band run up to 20 um from their last via. The ECO stage judges
+- The grid leaves some rail segments without a strap feed: in both grades
+  the M5 straps over the two target-cache columns end 2.3 to 2.5 um above
+  the columns' tops, so a rail in that band can run about a column's width
+  (20 um on 2.2 in run r27) from its last via (straps read on the final
+  databases of run r28). The ECO stage judges
   only clock drivers there; other cells on such a segment are not judged,
   and r27's drop map showed them drawing 2.5 uW on the worst segment. The
   grid itself is unchanged.

@@ -195,14 +195,24 @@ CI
 ``.ci/run`` on a clean clone of 8166322, with the environment emptied and
 ``THREADS=4``, beside the sign-off runs: 42 passed, 0 failed, 37 min 32 s.
 
+Repeat
+------
+
+In the sign-off clone (another checkout path, ``/var/cache/r28c``, at
+6445d49, whose stage inputs equal 158aabf's), the ECO keys were deleted and
+``make gds THREADS=6`` and ``make 1ghz-gds THREADS=8`` ran the ECO stages
+again side by side (2,359 s and 2,529 s), with the same rounds and figures.
+Both ECO databases came out byte for byte equal to the first run's
+(``6_3_eco.odb`` 498f2fb2... for 1.3, 1de2a013... for 2.2), so fill, GDS and
+views were not redone. The final databases equal the ECO databases byte for
+byte: the fill stage changed nothing.
+
 What was not done
 -----------------
 
-- The ECO stages were not run a second time, so this run does not show that
-  they repeat byte for byte (r27 showed it for 1.3's ECO stage before this
-  change).
-- The grid is unchanged: the rails in the band between the target-cache
-  columns' tops and the ends of the M5 straps above them still run up to
-  20 um from their last via. Only clock drivers are judged there.
+- The grid is unchanged: a rail in the band between a target-cache
+  column's top and the ends of the M5 straps above it can still run about a
+  column's width from its last via (20 um on 2.2). Only clock drivers are
+  judged there.
 - No CI case runs the clock-driver check, since CI builds no routed block;
   it was seen failing by hand on r27's databases, as above.

@@ -122,7 +122,8 @@ Closed:
 - A repeatable build: clean clones at different paths and in the login and
   `.ci/run` environments give byte-identical netlists and databases at a fixed
   thread count (r12, r15, r16, r18). Run r19 gives the checksums of release
-  1.0's synthesized netlist and final database.
+  1.0's synthesized netlist and final database; run r28 ran the ECO stages of
+  1.3 and 2.2 again at another path and got their databases byte for byte.
 - The testbench and reference model, with the configuration-pending status
   checked at every ring cycle of a transfer and every ring address written
   and read back (r19), and the fold cases of 1.1 (all twelve runs fail on

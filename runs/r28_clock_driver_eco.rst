@@ -194,6 +194,8 @@ CI
 
 ``.ci/run`` on a clean clone of 8166322, with the environment emptied and
 ``THREADS=4``, beside the sign-off runs: 42 passed, 0 failed, 37 min 32 s.
+Again on a clean clone of 78d7140 with ``THREADS=8``, alone: 42 passed, 0
+failed, 27 min 18 s.
 
 Repeat
 ------

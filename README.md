@@ -108,10 +108,10 @@ itp_1ghz (29), the model check passed within its bars (largest differences
 7.31 ps in a step segment), and `--release` gave SIGNOFF PASS with 31 and 30
 passed (`runs/r26_releases_1_2_and_2_1.rst`).
 
-CI (`.ci/run`) on a clean clone of 8166322, with the environment emptied,
-passed 42 checks and failed none, in 38 min at 4 threads while the sign-off
-runs of r28 shared the machine; the later commits change records and
-documents only.
+CI (`.ci/run`) on a clean clone of 78d7140, with the environment emptied,
+passed 42 checks and failed none, in 27 min at 8 threads (and on 8166322 in
+38 min at 4 threads beside the sign-off runs of r28); the later commits
+change documents only.
 
 Closed:
 

@@ -66,47 +66,28 @@ stages and settings of 1.0 (1.3) and of 2.0 (2.2). Their ECO stage also
 mends clock drivers whose registers see more than 56 ps of slew at TT, or
 whose rails have no strap via within 5.4 um (`flow/eco_cells.tcl`, review
 row 44): it took one clock gate of 1.3 to ICGx6p67DC and moved one BUFx24
-of 2.2's tree 2.43 um north. The ECO stages end at setup +7.5 ps and hold
-+7.7 ps (1.3) and +7.9 ps and +6.4 ps (2.2), with 0 routing violations and
-0 electrical, in the stage's own extraction at SS and FF. Both floorplans
-start at 50.1%. 1.3's abstract and pin order equal 1.1's byte for byte, and
-2.2's abstract equals 2.1's; the models, mode SDCs and step tables are
+of 2.2's tree 2.43 um north. The models, mode SDCs and step tables are
 committed in `handoff/` and `handoff/1ghz/` (`runs/r27_releases_1_3_and_2_2.rst`
 for the layouts from RTL, `runs/r28_clock_driver_eco.rst` for the ECO and
-the sign-off).
+the sign-off). The measured figures are in Targets below.
 
-`signoff run --release` at 8166322 gave **SIGNOFF PASS** for `itp` and
-`itp_1ghz`, 30 checks passed each (frozen, antenna, levels and faults not
-applicable). Sign-off's own figures: setup +7.5 ps and hold +7.7 ps (1.3),
-+7.9 ps and +6.4 ps (2.2); worst clock-pin slew at TT 47.4 and 47.7 ps; IR
-drop 1.79% (VSS) and 1.38% (VSS); power 99.77 mW and 117.51 mW at the TT
-workload.
-
-`make signoff` and `make 1ghz-signoff` in the same clone gave SIGNOFF PASS
-with 29 checks passed each (`record` not judged while it records), and
-every other part passed: the model check passed all 171 result lines of
-each release, with the measured step tables equal to the committed ones
-(largest differences 0.31 ps at grid points, 1.98 ps between points, 5.45
-ps against a bar of 7.48 ps in a step segment, `ring_out[5]` of 1.3 at FF;
-`runs/r28_model_check.txt`); the abstracts' outline and signal pins equal
-1.1's; the own checks passed 5 of 5 each. `clk` at SS: insertion 321.8 ps
-and skew 79.8 ps (1.3), 303.6 ps and 56.5 ps (2.2); SLVT 0.00% and 1.51%.
-The targets' `--record` rewrote the rows of `itp` and `itp_1ghz` in
+In a clone of 8166322, `signoff run --release` gave **SIGNOFF PASS** for
+`itp` and `itp_1ghz`, 30 checks passed each (frozen, antenna, levels and
+faults not applicable). `make signoff` and `make 1ghz-signoff` in the same
+clone gave SIGNOFF PASS with 29 checks passed each (`record` not judged
+while it records), and every other part passed: the model check passed all
+171 result lines of each release, with the measured step tables equal to
+the committed ones (`runs/r28_model_check.txt`), the abstracts' outline and
+signal pins equal 1.1's, and the own checks passed 5 of 5 each. The
+targets' `--record` rewrote the rows of `itp` and `itp_1ghz` in
 `runs/signoff.csv`.
 
-**Releases 1.0 to 2.1: SIGNOFF PASS**, each at its commit. Release 1.0 was
-signed off by `make signoff` in two clean clones (run r18) and again in a
-third (r19, 29 checks passed, byte-identical hand-off views), and under
-`signoff run --release` (r18, 30 passed). Release 1.1 was signed off by
-`make fold-signoff` (r20, 30 passed) and `--release` (31 passed), release
-2.0 by `make 1ghz-signoff` (r22, 28 passed) and `--release` (30 passed).
-Releases 1.2 and 2.1 were signed off at 2b0bd44 in run r26, on layouts
-rebuilt from an empty build with every view byte for byte: `make signoff`
-and `make 1ghz-signoff` gave SIGNOFF PASS itp (29 passed), itp_fold (30) and
-itp_1ghz (29), the model check passed within its bars (largest differences
-0.95 ps at grid points, 1.99 ps between points, 5.26 ps against a bar of
-7.31 ps in a step segment), and `--release` gave SIGNOFF PASS with 31 and 30
-passed (`runs/r26_releases_1_2_and_2_1.rst`).
+**Releases 1.0 to 2.1: SIGNOFF PASS**, each at its commit: 1.0 by `make
+signoff` in runs r18 and r19 and under `--release` in r18, 1.1 by `make
+fold-signoff` and `--release` in r20, 2.0 by `make 1ghz-signoff` and
+`--release` in r22, and 1.2 and 2.1 at 2b0bd44 by `make signoff`, `make
+1ghz-signoff` and `--release` in r26, on layouts rebuilt from an empty build
+with every view byte for byte. Their figures are in their run records.
 
 CI (`.ci/run`) on a clean clone of 78d7140, with the environment emptied,
 passed 42 checks and failed none, in 27 min at 8 threads (and on 8166322 in
@@ -158,15 +139,13 @@ Closed:
   RTL, model and bench, the cut frames at every place of the cut in the ring
   run (the previous hop's reset and the hop's own, with the rest of each
   frame sent on after the release), which fails on the RTL before the mend,
-  and the cut cases of the hop's unit test (run r27). Coverage 100% of 340
-  lines and 143 branches; 25 of the 27 RTL and memory bad-input patches are
-  caught by the bench, the same two as before.
-- Mutation draws on the present RTL and bench (run r27): main 28 of 30 and
-  20 of 20, seeds 7, 11 and 23 30/19, 28/19 and 27/20, the same survivors as
-  in 1.1 and the grade, argued in `doc/verification.rst`.
+  and the cut cases of the hop's unit test (run r27). 25 of the 27 RTL and
+  memory bad-input patches are caught by the bench, the same two as before.
+- Mutation draws on the present RTL and bench (runs r27 and r28, figures in
+  Targets), with the same survivors as in 1.1 and the grade, argued in
+  `doc/verification.rst`.
 - The floorplan check holds the starting utilization within 1 point of 50%,
-  as the plan says, seen failing at an expected 48.5% in CI; 1.3 and 2.2
-  start at 50.1% (r27).
+  as the plan says, seen failing at an expected 48.5% in CI.
 - The worst setup and hold paths of each mode at SS and FF
   (`runs/r19_worst_paths.txt`), and three further DRC draws on 1.0's GDS
   (r19).
@@ -193,17 +172,16 @@ Open:
 - The ECO stage's clock-driver check was seen failing by hand on r27's final
   databases (it names the two drivers that sign-off failed); CI builds no
   routed block, so no CI case runs it.
-- 1.3's `clk` skew at SS is 79.8 ps against the own check's 80 ps (runs r27 and
-  r28), within its bar by 0.2 ps.
+- 1.3's `clk` skew at SS is within 0.2 ps of the 80 ps limit (Targets), so
+  any change to its clock tree can break it.
 - Mutant survivors, each argued in `doc/verification.rst`: in the main draw
-  (run r27, as in 1.0, 1.1 and the grade), `cfg_ack` stuck at 1 in the configuration
+  (run r28, as in 1.0, 1.1 and the grade), `cfg_ack` stuck at 1 in the configuration
   handshake's armed state (it moves only the first rise of `req_ready` after
   a core reset, within the specification's bound, at the same edge as the
   unchanged design reset one cycle later) and a clock gate's test enable
   stuck at 0 (it shows only while `scan_en` is high, and sign-off's design
   check refuses a checker bound to the gate). Seeds 7, 11 and 23 (run r27)
-  left one to three more each, the same as in every earlier draw (30 of 30
-  and 19 of 20; 28 of 30 and 19 of 20; 27 of 30 and 20 of 20).
+  left one to three more each, the same as in every earlier draw.
 - The handshakes between the domains need a least reset pulse, which the
   interface now gives (Reset): `ring_rst_n` low for 3 `clk` cycles plus 1
   ring cycle and `rst_n` for 4 ring cycles plus 1 `clk` cycle while the other
@@ -219,16 +197,18 @@ Open:
   transition on the input and clock pins (20 ps there moves clock to output
   and insertion by up to 6.5 ps at SS), with the output driver's transition
   tables and reset arcs that take the synchronizer's clock latency off the
-  requirement. 1.2 and 2.1 replace them for the parent.
+  requirement. The models of 1.2 and later releases replace them for the
+  parent.
 - In the load segment of an output that holds its step, the table models
   may differ from flat timing by up to 2 ps plus half the step (at most
-  7.48 ps, `ring_out[5]` of 1.3 at FF; 7.31 ps in 1.2), since a table
+  7.48 ps, `ring_out[5]` of 1.3 at FF), since a table
   cannot follow the step of OpenSTA's delay calculation; the bar says so,
   and the parent gets the table (`doc/port_steps.rst`).
-- The models of 1.2 and 2.1 carry both modes in one pair with `scan_en`
-  free, so in `shift` some arcs are pessimistic by what that mode does not
-  reach (2.1 at SS: `ring_in` setup by up to 174 ps and hold by 62 ps, the
-  latest `ring_clk` insertion by 14 ps), and they take every input at one
+- The models of 1.2 and later releases carry both modes in one pair with
+  `scan_en` free, so in `shift` some arcs are pessimistic by what that mode
+  does not reach (run r28 at SS: `ring_in` setup by up to 230 ps and hold by
+  22 ps and the latest `clk` insertion by 19 ps on 1.3, and 277 ps, 25 ps and
+  7.4 ps of `ring_clk` insertion on 2.2), and they take every input at one
   transition and every output at one load at a time.
 - Final databases do not always repeat in their bytes across machines at a
   checkout path of the same length: 1.0's differed from r19's in r23 and
@@ -252,36 +232,35 @@ Open:
   settings, since the mend asks for no other change. Only the grade places
   each group's tables in one column.
 
-
-The 850 MHz figures below are those of release 1.1 (run r20) and the 1 GHz
-figures those of release 2.0 (run r22), whose layouts 1.2 and 2.1 keep, unless
-a cell names another run.
-
 ## Targets
 
-| target | specification, 850 MHz | 1.1 and 1.2 (850 MHz), measured | specification, 1 GHz | 2.0 and 2.1 (1 GHz), measured |
+Measured on releases 1.3 and 2.2 at 8166322. In the table, `signoff` is
+`signoff run --release` of run r28, and the own checks are the project's
+scripts in `make signoff` and `make 1ghz-signoff` of the same run.
+
+| target | specification, 850 MHz | 1.3, measured | specification, 1 GHz | 2.2, measured |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +6.4 ps routed and extracted (`signoff`, both modes; 1.0 the same, r19) | 1,000 ps, slack >= 0 | +3.7 ps routed and extracted (`signoff` slack, both modes) (r22) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps (`signoff`, both modes) | slack >= 0 | +7.0 ps (`signoff` slack, both modes), after 13 ECO delay cells timed in both modes |
-| ring clock | 10 ns, asynchronous | crossings bounded at 1,176 ps; `signoff` crossings pass | 10 ns | crossings bounded at 1,000 ps; `signoff` crossings pass |
-| port budgets | 470 / 645 ps in, 530 ps out | met in `signoff` | 400 / 549 ps in, 451 ps out | met in `signoff` |
-| lookup rate | 100% | 100% (bench `workload`) | 100% | 100% (bench `workload` at 1 ns) |
-| latency, accept to prediction | at most 5 cycles | 5 in every run | at most 5 cycles | 5 in every run |
-| clock insertion delay | at most 350 ps | `clk` 310.8 ps at SS, 246.4 ps at TT, 208.9 ps at FF, extracted over every sink; `ring_clk` 144.8 ps at SS | at most 350 ps | `clk` 320.5 ps at SS, 258.8 ps at TT, 222.5 ps at FF, extracted over every sink; `ring_clk` 139.2 ps at SS |
-| clock skew | at most 80 ps | `clk` 67.8 ps at SS, 57.2 ps at TT, 51.1 ps at FF; `ring_clk` 14.9 ps at SS | at most 80 ps | `clk` 68.1 ps at SS, 60.7 ps at TT, 55.9 ps at FF; `ring_clk` 19.9 ps at SS |
-| SLVT share | at most 35% of cells | 0.00% | at most 35% of cells | 0.71% of the cells other than taps (287 cells); LVT 99.33% of all cells, RVT only the 13 ECO delay cells |
-| outline | 3:2 rectangle, 50% starting utilization | frozen 231.66 x 154.44 um core, 50.0%; die 233.82 x 156.60 um, 36,616 um2 against the goal of 36,617 | 1.1's die, at most 36,617 um2, 1.1's pin positions and order | 1.1's core and die (36,616 um2), 50.07% starting utilization; outline and 199 signal pins equal to 1.1's abstract, pin order equal |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; no routing or deck marker | the same | signals on M2 to M7 (1,154 um on M7), clocks on M4 to M7; no routing or deck marker |
-| static IR drop | at most 2% per rail (macros 1.8 / 1.1 mW) | 1.79% (12.5 mV) on the worst rail at 99.95 mW (TT workload), fed over the M9 supply pins | at most 2% per rail (macros 2.12 / 1.30 mW) | 1.38% (9.7 mV) on VSS and 1.22% on VDD at 117.69 mW, with M5 and M7 straps added below M8 |
-| power at the TT workload | | 99.95 mW: macros 87.28, clock tree 3.98, other flops 5.24, other logic 3.46, of which leakage 2.87 | | 117.69 mW: macros 102.23, clock tree 4.92, flops 6.15, other logic 4.39, of which leakage 2.90 |
-| cell count | planned about 39,000 placed cells at 14 tables (first estimate 48,000) | 38,788 placed cells (the final netlist without taps, fill and decap), 36,181 synthesized; 1.0: 38,738 and 36,081 (r19) | at most 96,000 | 40,554 placed cells, 36,232 synthesized |
-| ECO of 1.1 | no 1.0 cell moved, removed or resized; at most 100 cells added besides fill | 0 moved, 0 removed, 0 resized, 50 added, 87 nets rerouted; ECO stage 407 s | | |
-| scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist | the same | 9 chains over 7,195 scan flops; the shift simulation passes on the final netlist |
-| clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 540 ICGx5 copies at their flop groups (1.0, r19) | the same | 63 ICGx1 in synthesis, placed as 608 ICGx5 copies |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 in the main draw with the locked ring phases (1.0 the same); with `--seed 7`, `11`, `23` on the present bench of 1.1 and the grade: 30/19, 28/19, 27/20 of 30/20 (run r25) | the same | 28 of 30 and 20 of 20 in the main draw at 1 ns with the locked ring phases (2.0: 27 of 30) |
-| timing models (1.2, 2.1) | the parent's transitions and loads, both modes; 1 ps at grid points, 2 ps between, 2 ps and half the step in a step segment | 1.2's tables over data and clock transition (8 points each) and load (16 to 26 points); grid within 0.01 ps, between points 0.86 ps elsewhere and up to 5.26 ps against 7.31 ps in step segments (`ring_out[5]` at FF); step tables committed (run r26) | the same | 2.1's tables, load 18 to 22 points; grid within 0.95 ps, between points 1.99 ps elsewhere and up to 4.18 ps against 6.16 ps in step segments (`scan_out[0]` at FF) (run r26) |
-| four-state reset | no control output unknown after reset | none unknown, on the RTL, the placed netlist (CI) and both final netlists (r19, r20) | the same | none unknown on the final netlist |
-| coverage | 90% of lines and branches | 100% and 100% (337 lines, 145 branches) | the same | 100% and 100% at 1 ns (`make 1ghz-function`) |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +7.5 ps routed and extracted, both modes (`signoff`, r28) | 1,000 ps, slack >= 0 | +7.9 ps routed and extracted, both modes (`signoff`, r28) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.7 ps at FF, both modes, after 9 ECO delay cells at 8 endpoints (`signoff`, r28) | slack >= 0 | +6.4 ps at FF, both modes, after 2 ECO delay cells (`signoff`, r28) |
+| ring clock | 10 ns, asynchronous | 243 crossings, bounded at 1,176 ps; crossings pass (`signoff`, r28) | 10 ns | 243 crossings, bounded at 1,000 ps; crossings pass (`signoff`, r28) |
+| port budgets | 470 / 645 ps in, 530 ps out | met at SS, TT and FF (`signoff`, r28) | 400 / 549 ps in, 451 ps out | met at SS, TT and FF (`signoff`, r28) |
+| lookup rate | 100% | 100%, bench `workload` (`signoff`, r28) | 100% | 100%, bench `workload` at 1 ns (`signoff`, r28) |
+| latency, accept to prediction | at most 5 cycles | 5 in every bench run (`signoff`, r28) | at most 5 cycles | 5 in every bench run at 1 ns (`signoff`, r28) |
+| clock insertion delay | at most 350 ps | `clk` 321.8 ps at SS, 255.0 ps at TT, 216.4 ps at FF, extracted, over every sink; `ring_clk` 141.2 ps at SS (own check, r28) | at most 350 ps | `clk` 303.6 ps at SS, 242.1 ps at TT, 206.4 ps at FF, extracted, over every sink; `ring_clk` 141.2 ps at SS (own check, r28) |
+| clock skew | at most 80 ps | `clk` 79.8 ps at SS, 64.9 ps at TT, 57.2 ps at FF; `ring_clk` 15.4 ps at SS (own check, r28) | at most 80 ps | `clk` 56.5 ps at SS, 50.8 ps at TT, 47.3 ps at FF; `ring_clk` 21.1 ps at SS (own check, r28) |
+| clock slew at the register pins | at most 60 ps at TT | 47.4 ps, worst of 7,199 pins (`signoff`, r28) | at most 60 ps at TT | 47.7 ps, worst of 7,199 pins (`signoff`, r28) |
+| SLVT share | at most 35% of cells | 0.00%, no SLVT cell (own check, r28) | at most 35% of cells | 1.51% of the 40,263 cells other than taps, fill and decap (607 cells); RVT only the 2 ECO delay cells (own check, r28) |
+| outline | 3:2 rectangle, 50% starting utilization | 1.1's outline: 231.66 x 154.44 um core, die 233.82 x 156.60 um, 36,616 um2 against the goal of 36,617; 50.1% at the floorplan (own check, r28); abstract and pin order equal to 1.1's byte for byte (r28) | 1.1's die, at most 36,617 um2, 1.1's pin positions and order | 1.1's core and die (36,616 um2), 50.1% at the floorplan (own check, r28); outline and 199 signal pins equal to 1.1's abstract, pin order equal (r28) |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (1,576 um on M7), 0 routing violations, and no deck marker outside the rules that stock blocks break, on 77 of 384 windows (`signoff`, r28); clocks on M4 to M7 (own check, r28) | the same | signals on M2 to M7 (2,225 um on M7), 0 routing violations, and no deck marker outside the rules that stock blocks break, on 77 of 384 windows (`signoff`, r28); clocks on M4 to M7 (own check, r28) |
+| static IR drop | at most 2% per rail (macros 1.8 / 1.1 mW) | 1.79% (12.5 mV) on VSS and 1.60% (11.2 mV) on VDD at 99.77 mW, fed over the M9 supply pins (`signoff`, r28) | at most 2% per rail (macros 2.12 / 1.30 mW) | 1.38% (9.66 mV) on VSS and 1.22% (8.52 mV) on VDD at 117.51 mW, with M5 and M7 straps added below M8 (`signoff`, r28) |
+| power at the TT workload | | 99.77 mW: macros 87.27, clock tree 3.91, other flops 5.15, other logic 3.44, of which leakage 2.87 (`signoff`, r28) | | 117.51 mW: macros 102.24, clock tree 4.73, other flops 6.10, other logic 4.44, of which leakage 2.90 (`signoff`, r28) |
+| cell count | planned about 39,000 placed cells at 14 tables (first estimate 48,000) | 39,141 placed cells (the final netlist without taps, fill and decap), 36,207 synthesized (`signoff`, r28) | at most 96,000 | 40,263 placed cells, 36,253 synthesized (`signoff`, r28) |
+| scan | full scan, 100 MHz shift | 9 chains over 7,195 scan flops, eight of 861 or 862 flops on `clk` and one of 302 on `ring_clk`; the shift simulation passes on the final netlist (own check, r28) | the same | the same chains; the shift simulation passes on the final netlist (own check, r28) |
+| clock gating | ICG cells with test enable | 63 ICGx1 in synthesis, placed as 513 copies at their flop groups, 512 ICGx5 and one ICGx6p67DC from the ECO (final netlist of r28) | the same | 63 ICGx1 in synthesis, placed as 599 ICGx5 copies (final netlist of r28) |
+| mutants | 85% of 30, 70% of 20 in control | main draw 28 of 30 and 20 of 20 (`signoff`, r28); with `--seed 7`, `11`, `23`: 30/19, 28/19, 27/20 of 30/20 (r27) | the same | main draw at 1 ns 28 of 30 and 20 of 20 (`signoff`, r28); no other seed drawn at 1 ns |
+| timing models | the parent's transitions and loads, both modes; 1 ps at grid points, 2 ps between, 2 ps and half the step in a step segment | tables over data and clock transition (8 points each) and load (14, 16 and 19 points at SS, TT and FF); all 171 result lines pass: grid within 0.03 ps, between points 1.03 ps elsewhere and up to 5.45 ps against 7.48 ps in step segments (`ring_out[5]` at FF); step tables equal to the committed ones (r28) | the same | load 21, 24 and 28 points; all 171 result lines pass: grid within 0.31 ps, between points 1.98 ps elsewhere and up to 4.66 ps against 6.71 ps in step segments (`ring_out[7]` at FF); step tables equal to the committed ones (r28) |
+| four-state reset | no control output unknown after reset | none unknown on the final netlist (own check, r28), and on the RTL and the placed netlist in CI at 78d7140 (r28) | the same | none unknown on the final netlist (own check, r28) |
+| coverage | 90% of lines and branches | 100% of 340 lines and 100% of 143 branches (`signoff`, r28) | the same | 100% and 100% at 1 ns (`signoff`, r28) |
 
 ## Documents
 
